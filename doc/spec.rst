@@ -476,7 +476,10 @@ The write side writes only while ``rd_alive`` is seen, and otherwise
 raises ``replay`` and holds its pointer at zero. ``rd_alive`` is the read
 side out of reset and seeing ``smp_alive``. When a word of type LAST is
 accepted on the port, the read side toggles a flag that the write side
-turns into the ``seg_accepted`` pulse.
+turns into the ``seg_accepted`` pulse. The write side decodes the
+synchronised read pointer into a register of its own, so the free space
+that it counts lags the read side by four ``clk_smp`` cycles and is never
+overstated.
 
 ``rd_data`` holds while ``rd_valid`` is high and no transfer takes
 place. The acceptance flag is the one read-side register that ``rst_rd_n``

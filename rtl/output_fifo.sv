@@ -70,8 +70,18 @@ module output_fifo (
     end
   end
 
+  // The read pointer is decoded into a register of its own, because the
+  // decode sat at the head of the longest path, into the prefetch
+  // buffers. The older pointer can only understate the free space.
+  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      rd_bin_seen <= 5'd0;
+    end else begin
+      rd_bin_seen <= gray_to_binary(rd_gray_seen);
+    end
+  end
+
   // Occupancy
-  assign rd_bin_seen  = gray_to_binary(rd_gray_seen);
   assign used         = wr_bin - rd_bin_seen;
   assign full         = used[4];
   assign write_enable = out_valid & rd_alive_seen & ~full;
