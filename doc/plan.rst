@@ -166,6 +166,11 @@ is left for cells, which gives about 65% before the macro-input delay
 cells of section 6.4 are added. This is recorded as finding D2 of the
 design review and is checked on the placement density map.
 
+The 15.64 um gap between the two pairs of a column faces no macro pins.
+It is a placement blockage, because cells placed there sit far from their
+logic and pull long nets across the banks (575 cells were placed there in
+run 7).
+
 2.5 Pins
 --------
 
@@ -454,3 +459,20 @@ At the end of the trial netlist, the placed slack at the slow corner in
 ``func`` must be within 5% of the ``clk_smp`` period (-0.43 ns). Every
 figure in this section was derived before placement and is an estimate
 until it is measured.
+
+6.7 Repair margins
+------------------
+
+The flow repairs with margins that the routed layout of run 7 showed to
+be needed. Nets are repaired to a slew of 1.0 ns, against 2.5 ns in the
+kit's Liberty, because weak cells on long nets lost up to 1.6 ns of slack
+between placement parasitics and the extracted layout. Setup is repaired
+after the clock tree with 0.3 ns in hand. After detailed routing, setup
+and hold are repaired once more on extracted parasitics, and only the
+changed nets are routed again (stage ``eco``).
+
+The stages time ``scan_en`` as a free input, so that repair gives it a
+buffer tree and hold repair covers the scan paths of shift mode too. Its
+budget against each clock then binds only towards that clock's registers.
+Sign-off holds ``scan_en`` by case analysis in each mode.
+

@@ -5,9 +5,7 @@
 source flow/setup.tcl
 
 read_db $out_dir/4_place.odb
-foreach file $sdc_files {
-    read_sdc $file
-}
+read_constraints $sdc_files
 source $platform/setRC.tcl
 
 # Clock nets above the leaves route on Metal5 and TopMetal1, so they are

@@ -6,9 +6,7 @@ source flow/setup.tcl
 
 read_db $out_dir/5_1_cts_tree.odb
 set ::clock_tree_built 1
-foreach file $sdc_files {
-    read_sdc $file
-}
+read_constraints $sdc_files
 source $platform/setRC.tcl
 set_wire_rc -clock -layer Metal5
 
@@ -29,6 +27,7 @@ set broadcast_window  0.06
 set outlier_window    0.2
 set leaf_reach        300.0
 set hold_margin       0.05
+set setup_margin      0.3
 
 # ------------------------------------------------------------
 # Arrivals
@@ -369,12 +368,14 @@ estimate_parasitics -placement
 # ------------------------------------------------------------
 
 # Port budgets count from the mean register arrival of the final tree.
-foreach file $sdc_files {
-    read_sdc $file
-}
+read_constraints $sdc_files
 estimate_parasitics -placement
 
-repair_timing -setup -verbose
+repair_design -slew_margin 10 -cap_margin 10
+
+# Long data nets lost up to 0.8 ns from placement parasitics to the
+# routed layout in run 7, so setup is repaired with 0.3 ns in hand.
+repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 detailed_placement

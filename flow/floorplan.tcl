@@ -12,9 +12,7 @@ foreach macro $macros {
 
 read_verilog $::env(NETLIST)
 link_design alehoof_acq
-foreach file $sdc_files {
-    read_sdc $file
-}
+read_constraints $sdc_files
 
 # ABC buffers are sized for a guessed load, so they are removed and
 # repair buffers the placed nets instead.
@@ -145,6 +143,14 @@ foreach name $banks index {0 1 2 3 4 5 6 7} {
     } else {
         lappend keepouts [list $x [expr {$y - $halo}] [expr {$x + $bank_width}] $y]
     }
+}
+
+# The gap between the two pairs of a column faces no pins. Cells placed
+# there sit far from their logic and pull long nets across the banks.
+foreach column $column_x {
+    set x [expr {$margin_x + floor($column / $site_width) * $site_width}]
+    lappend keepouts [list $x [expr {$margin_y + [lindex $row_y 1] + $bank_height}] \
+        [expr {$x + $bank_width}] [expr {$margin_y + [lindex $row_y 2]}]]
 }
 
 set desc_x [expr {$margin_x + floor(($core_width - $desc_width) / $site_width) * $site_width}]

@@ -5,9 +5,7 @@
 source flow/setup.tcl
 
 read_db $out_dir/3_pdn.odb
-foreach file $sdc_files {
-    read_sdc $file
-}
+read_constraints $sdc_files
 source $platform/setRC.tcl
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

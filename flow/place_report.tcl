@@ -7,9 +7,7 @@
 source flow/setup.tcl
 
 read_db $out_dir/4_place.odb
-foreach file $sdc_files {
-    read_sdc $file
-}
+read_constraints $sdc_files
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -23,3 +23,19 @@ foreach macro $macros {
     read_liberty -corner slow $::env(MACRO_LIB_DIR)/${macro}_slow_1p08V_125C.lib
     read_liberty -corner fast $::env(MACRO_LIB_DIR)/${macro}_fast_1p32V_m55C.lib
 }
+
+# ------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------
+
+# The stages leave scan_en free, so that repair buffers its net and hold
+# repair also covers the scan paths. Sign-off holds it in each mode.
+# Nets are repaired to a 1.0 ns slew, well inside Liberty's 2.5 ns,
+# because placement parasitics underestimate the long routed nets.
+proc read_constraints {files} {
+    set ::flow_scan_free 1
+    foreach file $files {
+        read_sdc $file
+    }
+    set_max_transition 1.0 [current_design]
+}

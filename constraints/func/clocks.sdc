@@ -27,8 +27,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # The clock muxes pass the port clocks and the reset synchronisers are in use in functional mode
 set_case_analysis 0 [get_ports test_mode]
-# Scan flops and clock gates take their functional inputs in functional mode
-set_case_analysis 0 [get_ports scan_en]
+# Scan flops and clock gates take their functional inputs in functional
+# mode. The flow's stages set flow_scan_free to time the scan paths too.
+if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ------------------------------------------------------------
 # On-chip variation

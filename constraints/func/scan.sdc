@@ -37,3 +37,15 @@ set_input_delay {*}$h_outside   -min 0.0   $test_inputs -add_delay
 set_input_delay {*}$h_outside   -max 2.5   $test_inputs -add_delay
 set_input_delay {*}$rd_outside  -min 0.0   $test_inputs -add_delay
 set_input_delay {*}$rd_outside  -max 2.0   $test_inputs -add_delay
+
+# The flow's stages leave scan_en free (clocks.sdc). Each of its budgets
+# then binds only towards registers of the clock that the budget names.
+if {[info exists ::flow_scan_free] && $::flow_scan_free} {
+    foreach launch {clk_smp hclk clk_rd} {
+        foreach capture {clk_smp hclk clk_rd} {
+            if {$launch ne $capture} {
+                set_false_path -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+            }
+        }
+    }
+}
