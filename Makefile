@@ -232,7 +232,7 @@ clock-report-bad: $(CLOCK_DB)
 # 5 Routing, finishing, GDS and hand-off views
 # ------------------------------------------------------------
 
-.PHONY: route finish gds views check-gds-bad
+.PHONY: route eco finish gds views check-gds-bad
 
 HANDOFF        := $(OUT)/handoff
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -251,12 +251,15 @@ STREAM = $(KLAYOUT_PYTHON) flow/gds.py --def $(OUT)/8_final.def --top $(DESIGN) 
 
 INPUTS_route    = $(OUT)/5_cts.odb flow/setup.tcl flow/route.tcl $(SDC_PARTS) $(SRAM_VIEWS)
 SETTINGS_route  = THREADS=$(NUM_THREADS)
-INPUTS_finish   = $(OUT)/7_route.odb flow/setup.tcl flow/finish.tcl $(SRAM_VIEWS)
+INPUTS_eco      = $(OUT)/7_route.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl $(SDC_PARTS) $(SRAM_VIEWS)
+SETTINGS_eco    = THREADS=$(NUM_THREADS)
+INPUTS_finish   = $(OUT)/7_eco.odb flow/setup.tcl flow/finish.tcl $(SRAM_VIEWS)
 INPUTS_gds      = $(OUT)/8_final.def flow/gds.py
 INPUTS_views    = $(OUT)/8_final.odb $(OUT)/8_final.v flow/views.tcl $(SDC_PARTS) $(SRAM_VIEWS)
 
 $(STAMPS)/route.sum:  $(OUT)/5_cts.odb $(SRAM_VIEWS)
-$(STAMPS)/finish.sum: $(OUT)/7_route.odb $(SRAM_VIEWS)
+$(STAMPS)/eco.sum:    $(OUT)/7_route.odb $(SRAM_VIEWS)
+$(STAMPS)/finish.sum: $(OUT)/7_eco.odb $(SRAM_VIEWS)
 $(STAMPS)/gds.sum:    $(OUT)/8_final.def
 $(STAMPS)/views.sum:  $(OUT)/8_final.odb $(OUT)/8_final.v $(SRAM_VIEWS)
 
@@ -268,6 +271,19 @@ $(OUT)/7_route.odb: $(STAMPS)/route.sum
 	$(TIMED) $(REPORTS)/route.time $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
 	grep -E '^Total (wire length|number of vias)' $(LOGS)/7_route.log | tail -n 9 > $(REPORTS)/route_wires.txt
 	cat $(REPORTS)/route.txt $(REPORTS)/route_wires.txt $(REPORTS)/route.time
+
+# Electrical, setup and hold repair on extracted parasitics, with the
+# changed nets routed again, and the patched layout extracted and timed.
+# An unclean result is kept as 7_eco_unclean.odb.
+eco: $(OUT)/7_eco.odb
+
+$(OUT)/7_eco.odb: $(STAMPS)/eco.sum
+	EXTRACT_DB=$(OUT)/7_route.odb SPEF_PREFIX=$(OUT)/7_route \
+	    $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/7_eco_extract.log
+	$(TIMED) $(REPORTS)/eco.time $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
+	EXTRACT_DB=$(OUT)/7_eco.odb SPEF_PREFIX=$(OUT)/7_eco \
+	    $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/7_eco_timing.log
+	cat $(REPORTS)/eco.txt $(REPORTS)/eco.time $(REPORTS)/7_route_timing.txt $(REPORTS)/7_eco_timing.txt
 
 finish: $(OUT)/8_final.odb
 
@@ -334,13 +350,15 @@ early: $(OUT)/4_place.odb
 
 # Every stage to GDS and the views, the sign-off command, then the
 # project's own scripts. Each step runs even when an earlier one fails,
-# and the target fails if any of them did.
+# and the target fails if any of them did. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks
 signoff: $(OUT)/8_final.gds views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

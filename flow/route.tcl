@@ -6,9 +6,7 @@ source flow/setup.tcl
 
 read_db $out_dir/5_cts.odb
 set ::clock_tree_built 1
-foreach file $sdc_files {
-    read_sdc $file
-}
+read_constraints $sdc_files
 source $platform/setRC.tcl
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -51,6 +49,54 @@ set_global_routing_layer_adjustment Metal2             0.65
 set_global_routing_layer_adjustment Metal3             0.50
 set_global_routing_layer_adjustment Metal4             0.15
 set_global_routing_layer_adjustment Metal5-TopMetal1   0.0
+
+# ------------------------------------------------------------
+# Antenna diodes at the SRAM pins
+# ------------------------------------------------------------
+
+# The SRAM LEFs carry no antenna figures, so the router's check sees
+# neither the gate behind an SRAM input nor the SRAM output that drives a
+# register. One diode goes beside each such pin and each such gate. Pins
+# tied by a tie cell get none, since their short wire ends on the tie
+# cell's own diffusion.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set dbu          [$block getDbUnitsPerMicron]
+set diodes       0
+
+proc place_diode {net x y} {
+    global block diode_master diodes
+    set inst [odb::dbInst_create $block $diode_master macro_diode_$diodes]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    odb::dbITerm_connect [$inst findITerm A] $net
+    incr diodes
+}
+
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        if {[$iterm isInputSignal]} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+            set box [$iterm getBBox]
+            place_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    lassign [[$load getInst] getLocation] x y
+                    place_diode $net $x $y
+                }
+            }
+        }
+    }
+}
+puts "route: $diodes antenna diodes at SRAM pins"
+
+global_connect
+detailed_placement
+check_placement -verbose
 
 # ------------------------------------------------------------
 # Global routing

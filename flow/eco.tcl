@@ -1,0 +1,199 @@
+# ============================================================
+# eco.tcl    Timing repair on the routed database
+# ============================================================
+
+source flow/setup.tcl
+
+read_db $out_dir/7_route.odb
+set ::clock_tree_built 1
+read_constraints $sdc_files
+source $platform/setRC.tcl
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set reports $out_dir/reports
+set started [clock seconds]
+
+# ------------------------------------------------------------
+# Extracted parasitics
+# ------------------------------------------------------------
+
+# flow/extract.tcl wrote them in a session of its own.
+read_spef -corner slow $out_dir/7_route_slow.spef
+read_spef -corner fast $out_dir/7_route_fast.spef
+
+set setup_before [worst_slack -corner slow -max]
+set tns_before   [total_negative_slack -corner slow -max]
+set hold_before  [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
+puts [format "eco: before repair, setup %.3f ns (TNS %.3f), hold %.3f ns" $setup_before $tns_before $hold_before]
+
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} > $reports/eco_setup_before.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+    > $reports/eco_hold_before.rpt
+
+# ------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------
+
+# Each net's pins and each cell's master and place, to find afterwards
+# the nets whose wires no longer fit.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+set pins_before  [dict create]
+set cells_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_state $inst]
+}
+
+global_route -start_incremental
+
+# test_mode is constant in both modes, so repair skips the nets behind it,
+# but their slew and capacitance are still judged. It is freed for the
+# electrical repair alone.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+
+repair_timing -setup -setup_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+
+# repair_timing leaves some scan-data hold misses behind clock gates
+# (RSZ-0064). Each register pin that still misses gets one delay cell,
+# where its setup slack can pay for it.
+set delay_cells 0
+foreach corner {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
+                          -endpoint_path_count 1 -slack_max 0.0] {
+        set pin   [$path_end pin]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [get_property $pin slack_max] < 1.0} continue
+        set net [[$iterm getNet] getName]
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets $net] -load_pins [list $pin] \
+            -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells
+        incr delay_cells
+    }
+}
+puts "eco: $delay_cells delay cells at remaining hold misses"
+
+detailed_placement
+check_placement -verbose
+
+# A net is rerouted when its pins changed or one of its cells was
+# resized or moved.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set changed $name $net
+    }
+}
+set rerouted 0
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+set cells_added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+puts "eco: $cells_added cells added, $rerouted nets to reroute"
+
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# ------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------
+
+set route_options [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_options
+
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 2} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    detailed_route {*}$route_options
+    incr antenna_rounds
+}
+set antenna_nets [check_antennas -report_file $reports/eco_antennas.rpt]
+
+# ------------------------------------------------------------
+# Results
+# ------------------------------------------------------------
+
+set violations 0
+set drc_file [open $reports/eco_drc.rpt]
+foreach line [split [read $drc_file] \n] {
+    if {[string match "violation type*" $line]} {
+        incr violations
+    }
+}
+close $drc_file
+
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+
+set clean [expr {$violations == 0 && $antenna_nets == 0 && $unrouted == 0}]
+if {$clean} {
+    write_db $out_dir/7_eco.odb
+} else {
+    write_db $out_dir/7_eco_unclean.odb
+}
+
+set file [open $reports/eco.txt w]
+puts $file [format "%-34s %12.3f ns" "setup WNS slow, before"          $setup_before]
+puts $file [format "%-34s %12.3f ns" "setup TNS slow, before"          $tns_before]
+puts $file [format "%-34s %12.3f ns" "hold WNS, before"                $hold_before]
+puts $file [format "%-34s %12d"      "cells added"                     $cells_added]
+puts $file [format "%-34s %12d"      "delay cells at hold misses"      $delay_cells]
+puts $file [format "%-34s %12d"      "nets rerouted"                   $rerouted]
+puts $file [format "%-34s %12d"      "antenna rounds"                  $antenna_rounds]
+puts $file [format "%-34s %12d"      "antenna nets"                    $antenna_nets]
+puts $file [format "%-34s %12d"      "router violations"               $violations]
+puts $file [format "%-34s %12d"      "unrouted signal nets"            $unrouted]
+puts $file [format "%-34s %12.1f min" "stage" [expr {([clock seconds] - $started) / 60.0}]]
+puts $file [format "%-34s %12d"      "threads"                         $::env(NUM_THREADS)]
+close $file
+
+if {!$clean} {
+    puts "eco: $violations router violations, $antenna_nets antenna nets, $unrouted unrouted nets"
+    exit 1
+}
