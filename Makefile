@@ -272,18 +272,27 @@ $(OUT)/7_route.odb: $(STAMPS)/route.sum
 	grep -E '^Total (wire length|number of vias)' $(LOGS)/7_route.log | tail -n 9 > $(REPORTS)/route_wires.txt
 	cat $(REPORTS)/route.txt $(REPORTS)/route_wires.txt $(REPORTS)/route.time
 
-# Electrical, setup and hold repair on extracted parasitics, with the
-# changed nets routed again, and the patched layout extracted and timed.
-# An unclean result is kept as 7_eco_unclean.odb.
+# Electrical, setup and hold repair in func, then hold repair in shift,
+# each on parasitics extracted from the layout before it, with the
+# changed nets routed again. The patched layout is extracted and timed in
+# both modes. An unclean pass keeps its database as *_unclean.odb.
 eco: $(OUT)/7_eco.odb
 
 $(OUT)/7_eco.odb: $(STAMPS)/eco.sum
 	EXTRACT_DB=$(OUT)/7_route.odb SPEF_PREFIX=$(OUT)/7_route \
-	    $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/7_eco_extract.log
-	$(TIMED) $(REPORTS)/eco.time $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
+	    $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/7_eco_extract_route.log
+	ECO_MODE=func ECO_INPUT=7_route ECO_OUTPUT=7_eco_func \
+	    $(TIMED) $(REPORTS)/eco_func.time $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco_func.log
+	EXTRACT_DB=$(OUT)/7_eco_func.odb SPEF_PREFIX=$(OUT)/7_eco_func SDC_FILES=$(SHIFT_SDC) \
+	    $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/7_eco_extract_func.log
+	ECO_MODE=shift ECO_INPUT=7_eco_func ECO_OUTPUT=7_eco SDC_FILES=$(SHIFT_SDC) \
+	    $(TIMED) $(REPORTS)/eco_shift.time $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco_shift.log
 	EXTRACT_DB=$(OUT)/7_eco.odb SPEF_PREFIX=$(OUT)/7_eco \
-	    $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/7_eco_timing.log
-	cat $(REPORTS)/eco.txt $(REPORTS)/eco.time $(REPORTS)/7_route_timing.txt $(REPORTS)/7_eco_timing.txt
+	    $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/7_eco_extract_final.log
+	EXTRACT_DB=$(OUT)/7_eco.odb SPEF_PREFIX=$(OUT)/7_eco SDC_FILES=$(SHIFT_SDC) \
+	    $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/7_eco_extract_final_shift.log
+	cat $(REPORTS)/eco_func.txt $(REPORTS)/eco_shift.txt $(REPORTS)/7_route_func_timing.txt \
+	    $(REPORTS)/7_eco_func_timing.txt $(REPORTS)/7_eco_shift_timing.txt
 
 finish: $(OUT)/8_final.odb
 
@@ -364,7 +373,7 @@ signoff: $(OUT)/8_final.gds views
 
 own-checks: $(OUT)/8_final.odb
 	status=0; \
-	$(MAKE) clock-report CLOCK_DB=$(OUT)/8_final.odb || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(OUT)/8_final.odb CLOCK_SPEF=$(HANDOFF)/$(DESIGN)_slow.spef || status=1; \
 	$(MAKE) clock-report-bad CLOCK_DB=$(OUT)/8_final.odb || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(OUT)/8_final.odb || status=1; \
 	$(MAKE) scan-shift-bad SCAN_DB=$(OUT)/8_final.odb || status=1; \

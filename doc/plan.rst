@@ -467,9 +467,15 @@ The flow repairs with margins that the routed layout of run 7 showed to
 be needed. Nets are repaired to a slew of 1.0 ns, against 2.5 ns in the
 kit's Liberty, because weak cells on long nets lost up to 1.6 ns of slack
 between placement parasitics and the extracted layout. Setup is repaired
-after the clock tree with 0.3 ns in hand. After detailed routing, setup
-and hold are repaired once more on extracted parasitics, and only the
-changed nets are routed again (stage ``eco``).
+after the clock tree with 0.3 ns in hand. After detailed routing the
+``eco`` stage repairs in two passes on parasitics extracted from the
+routed layout, and routes only the changed nets again. The ``func`` pass
+repairs slew and capacitance, gives each SRAM pin still over its limit a
+buffer of its own, and repairs setup and hold. The
+``shift`` pass repairs hold with every register on ``scan_clk``, where the
+crossings between the functional clocks become timed paths. Hold is
+repaired with 0.05 ns in hand, because rerouted nets read worse than
+their estimates.
 
 The stages time ``scan_en`` as a free input, so that repair gives it a
 buffer tree and hold repair covers the scan paths of shift mode too. Its

@@ -2,9 +2,17 @@
 # eco.tcl    Timing repair on the routed database
 # ============================================================
 
+# Two passes, each in a session of its own. The func pass repairs slew,
+# capacitance, setup and hold. The shift pass repairs the hold of shift
+# mode, where every register runs on scan_clk and the crossings between
+# the functional clocks become timed paths.
 source flow/setup.tcl
 
-read_db $out_dir/7_route.odb
+set mode   $::env(ECO_MODE)
+set input  $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+
+read_db $out_dir/$input.odb
 set ::clock_tree_built 1
 read_constraints $sdc_files
 source $platform/setRC.tcl
@@ -21,18 +29,18 @@ set started [clock seconds]
 # ------------------------------------------------------------
 
 # flow/extract.tcl wrote them in a session of its own.
-read_spef -corner slow $out_dir/7_route_slow.spef
-read_spef -corner fast $out_dir/7_route_fast.spef
+read_spef -corner slow $out_dir/${input}_slow.spef
+read_spef -corner fast $out_dir/${input}_fast.spef
 
 set setup_before [worst_slack -corner slow -max]
 set tns_before   [total_negative_slack -corner slow -max]
 set hold_before  [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
-puts [format "eco: before repair, setup %.3f ns (TNS %.3f), hold %.3f ns" $setup_before $tns_before $hold_before]
+puts [format "eco $mode: before repair, setup %.3f ns (TNS %.3f), hold %.3f ns" $setup_before $tns_before $hold_before]
 
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
-    -fields {slew capacitance fanout} > $reports/eco_setup_before.rpt
+    -fields {slew capacitance fanout} > $reports/eco_${mode}_setup_before.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
-    > $reports/eco_hold_before.rpt
+    > $reports/eco_${mode}_hold_before.rpt
 
 # ------------------------------------------------------------
 # Repair
@@ -68,15 +76,60 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# test_mode is constant in both modes, so repair skips the nets behind it,
-# but their slew and capacitance are still judged. It is freed for the
-# electrical repair alone.
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports test_mode]
+if {$mode eq "func"} {
+    # test_mode is constant in both modes, so repair skips the nets behind it,
+    # but their slew and capacitance are still judged. It is freed for the
+    # electrical repair alone.
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports test_mode]
 
-repair_timing -setup -setup_margin 0.05 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+    # repair_design leaves SRAM pins over their limits: outputs whose register
+    # sits beyond the channel, and inputs at the end of long broadcast wires.
+    # Each such pin gets a buffer of its own, placed outside the pin-edge halo.
+    set violators $reports/eco_${mode}_macro_pins.rpt
+    report_check_types -max_slew -max_capacitance -violators > $violators
+    set macro_pins {}
+    set file [open $violators]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^(\S+)/(A_[A-Z]+(\[\d+\])?)\s+[-0-9.]+\s+[-0-9.]+\s+-} $line -> inst_name pin_name]} {
+            set inst [$block findInst [string map [list \[ \\\[ \] \\\]] $inst_name]]
+            if {$inst ne "NULL" && [[$inst getMaster] isBlock] && [lsearch -exact $macro_pins [list $inst $pin_name]] < 0} {
+                lappend macro_pins [list $inst $pin_name]
+            }
+        }
+    }
+    close $file
+
+    set pin_buffers 0
+    foreach entry $macro_pins {
+        lassign $entry inst pin_name
+        set iterm [$inst findITerm $pin_name]
+        set net   [[$iterm getNet] getName]
+        set pin   [$iterm getBBox]
+        set edge  [$inst getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+        if {[$pin yMin] - [$edge yMin] < [$edge yMax] - [$pin yMax]} {
+            set y [expr {[$edge yMin] / double($dbu) - 42.0}]
+        } else {
+            set y [expr {[$edge yMax] / double($dbu) + 42.0}]
+        }
+        set options [list -buffer_cell sg13g2_buf_4 -net [get_nets $net] -location [list $x $y] \
+            -buffer_name eco_macro_$pin_buffers -net_name eco_macro_net_$pin_buffers]
+        if {[$iterm isInputSignal]} {
+            lappend options -load_pins [get_pins [$inst getName]/$pin_name]
+        }
+        insert_buffer {*}$options
+        incr pin_buffers
+    }
+    puts "eco $mode: $pin_buffers buffers at SRAM pins"
+
+    repair_timing -setup -setup_margin 0.05 -verbose
+}
+
+# Rerouted nets read up to 0.05 ns worse than their estimates (run 9,
+# shift pass), hence the hold margin.
+repair_timing -hold -hold_margin 0.05 -verbose
 
 # repair_timing leaves some scan-data hold misses behind clock gates
 # (RSZ-0064). Each register pin that still misses gets one delay cell,
@@ -94,7 +147,7 @@ foreach corner {fast slow} {
         incr delay_cells
     }
 }
-puts "eco: $delay_cells delay cells at remaining hold misses"
+puts "eco $mode: $delay_cells delay cells at remaining hold misses"
 
 detailed_placement
 check_placement -verbose
@@ -129,15 +182,15 @@ dict for {name net} $changed {
     incr rerouted
 }
 set cells_added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
-puts "eco: $cells_added cells added, $rerouted nets to reroute"
+puts "eco $mode: $cells_added cells added, $rerouted nets to reroute"
 
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/eco_${mode}_congestion.rpt
 
 # ------------------------------------------------------------
 # Detailed routing
 # ------------------------------------------------------------
 
-set route_options [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
+set route_options [list -output_drc $reports/eco_${mode}_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_options
 
 set antenna_rounds 0
@@ -146,14 +199,14 @@ while {[check_antennas] > 0 && $antenna_rounds < 2} {
     detailed_route {*}$route_options
     incr antenna_rounds
 }
-set antenna_nets [check_antennas -report_file $reports/eco_antennas.rpt]
+set antenna_nets [check_antennas -report_file $reports/eco_${mode}_antennas.rpt]
 
 # ------------------------------------------------------------
 # Results
 # ------------------------------------------------------------
 
 set violations 0
-set drc_file [open $reports/eco_drc.rpt]
+set drc_file [open $reports/eco_${mode}_drc.rpt]
 foreach line [split [read $drc_file] \n] {
     if {[string match "violation type*" $line]} {
         incr violations
@@ -173,12 +226,12 @@ foreach net [$block getNets] {
 
 set clean [expr {$violations == 0 && $antenna_nets == 0 && $unrouted == 0}]
 if {$clean} {
-    write_db $out_dir/7_eco.odb
+    write_db $out_dir/$output.odb
 } else {
-    write_db $out_dir/7_eco_unclean.odb
+    write_db $out_dir/${output}_unclean.odb
 }
 
-set file [open $reports/eco.txt w]
+set file [open $reports/eco_$mode.txt w]
 puts $file [format "%-34s %12.3f ns" "setup WNS slow, before"          $setup_before]
 puts $file [format "%-34s %12.3f ns" "setup TNS slow, before"          $tns_before]
 puts $file [format "%-34s %12.3f ns" "hold WNS, before"                $hold_before]
@@ -194,6 +247,6 @@ puts $file [format "%-34s %12d"      "threads"                         $::env(NU
 close $file
 
 if {!$clean} {
-    puts "eco: $violations router violations, $antenna_nets antenna nets, $unrouted unrouted nets"
+    puts "eco $mode: $violations router violations, $antenna_nets antenna nets, $unrouted unrouted nets"
     exit 1
 }

@@ -10,8 +10,9 @@ read_db $::env(EXTRACT_DB)
 set ::clock_tree_built 1
 read_constraints $sdc_files
 
+# Reports are named after the database and the mode of the SDC read.
 set prefix  $::env(SPEF_PREFIX)
-set name    [file tail $prefix]
+set name    [file tail $prefix]_[file tail [file dirname [lindex $sdc_files 0]]]
 set reports $out_dir/reports
 
 # ------------------------------------------------------------
