@@ -200,8 +200,12 @@ runs are named by their plusargs (``test=NAME``).
        buffers per channel, about 65% before the macro-input delay cells.
      - medium
      - Open. Either the channel halo is reduced (10 um leaves 80 um of
-       rows) or the channels are widened.
-     - ``make check-floorplan``, placement density map
+       rows) or the channels are widened. In run 9 some read data
+       registers were placed beyond their channel, and 30 SRAM outputs
+       broke their 64 fF limit. The eco stage buffers such pins until
+       the placement keeps the registers in their channel.
+     - ``make check-floorplan``, placement density map, sign-off
+       ``electrical``
    * - D3
      - An ``adc_sync`` pulse inside an open slot breaks the timestamp
        sequence of the stored pairs, so the first-pair timestamp derived

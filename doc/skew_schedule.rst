@@ -38,26 +38,36 @@ the muxes.
 Every arrival below is the rising ``clk_smp`` edge at the slow corner,
 taken as the mean of the early and late arrival under the 5% derates. An
 offset counts from the mean arrival of all ``clk_smp`` registers, macros
-excluded. The schedule holds the following offsets.
+excluded. The measured figures come from ``make clock-report`` on the
+routed database of run 11 with its extracted slow-corner SPEF. The
+schedule holds the following offsets.
 
 ======================== ===== ========================================= =============== ==================
 Sinks                    Count Paths served                              Target          Measured
 ======================== ===== ========================================= =============== ==================
-bank macro clock pins    8     bank read into the read data registers,   -1.0 +- 0.15 ns -1.060 to -0.936 ns
+bank macro clock pins    8     bank read into the read data registers,   -1.0 +- 0.15 ns -1.198 to -1.040 ns
                                broadcast registers into bank inputs
                                (hold)
-descriptor clock pin     1     descriptor write data and address (hold), -1.0 +- 0.15 ns -0.963 ns
+descriptor clock pin     1     descriptor write data and address (hold), -1.0 +- 0.15 ns -1.250 ns
                                descriptor read
-write broadcast          98    broadcast registers into bank inputs,     0 +- 0.1 ns     -0.098 to +0.099 ns
+write broadcast          98    broadcast registers into bank inputs,     0 +- 0.1 ns     -0.046 to +0.086 ns
 registers                      kept at the mean so that the macro
                                offset alone sets input hold
 ======================== ===== ========================================= =============== ==================
 
+Banks 0, 1, 4 and 5 and the descriptor miss their window by 38 to
+100 ps. The tree stage balanced them on estimated wires, where they
+stood within 22 ps (banks 0, 1, 4, 5), 145 ps (banks 2, 3, 6, 7) and
+10 ps (descriptor) of the target. The routed leaf nets then put the mean
+register arrival 0.34 ns later (2.397 against 2.061 ns), while the trunk
+taps moved little. The taps are to be balanced again on extracted
+parasitics.
+
 The write broadcast registers are found by structure, as the registers
 in the fan-in of the banks' address, data and enable pins. No other
-offset is scheduled. After the tree and repair the slow-corner setup
-slack is +0.151 ns and the fast-corner hold slack +0.051 ns in ``func``,
-so no timing report has shown the need for one.
+offset is scheduled. In the sign-off run of run 11, setup slack is
++0.262 ns at the slow corner and hold slack +0.049 ns at the fast corner
+in ``func``, so no timing report has shown the need for one.
 
 3 Insertion delay and spread
 ============================
@@ -67,12 +77,13 @@ The limits on the tree as a whole are given below.
 =============================================== ============ ============
 Figure                                          Limit        Measured
 =============================================== ============ ============
-insertion delay, every ``clk_smp`` sink         2.7 ns       2.536 ns
-registers without an offset, latest - earliest  0.6 ns       0.520 ns
-mean register arrival                           none         2.155 ns
+insertion delay, every ``clk_smp`` sink         2.7 ns       2.670 ns
+registers without an offset, latest - earliest  0.6 ns       0.471 ns
+mean register arrival                           none         2.397 ns
 =============================================== ============ ============
 
-The plan put the mean register arrival at 2.2 ns.
+The plan put the mean register arrival at 2.2 ns. The routed mean lies
+0.2 ns above it and leaves 30 ps of the insertion budget.
 
 Two steps after the tree keep the spread inside its limit. A clock gate
 whose registers arrive more than 0.08 ns from the mean moves one level
@@ -87,7 +98,7 @@ history's clock gate, which has no clock net within reach.
 =====================
 
 The worst paths that the macro offset serves are the following, after
-the tree and repair.
+the tree and repair (run 5, placement parasitics).
 
 ==================================== ====== =========== ==================================
 Check                                Corner Slack       Worst path
@@ -103,18 +114,19 @@ descriptor inputs, hold              fast   +0.106 ns   ``mem_wdata`` into ``A_D
 5 Hold buffers and delay cells
 ==============================
 
-Hold repair runs once over both corners with a margin of 0.05 ns. Its
-buffers are named ``hold*``, and every ``sg13g2_dly*`` cell counts as
+Hold repair runs over both corners with a margin of 0.05 ns after the
+tree and in both passes of the eco stage (``func`` and ``shift``), and
+with 0.03 ns after global routing. Its buffers are named ``hold*``, and every ``sg13g2_dly*`` cell counts as
 well, those of the macro taps included. The share is taken over the
 standard-cell area without fill and decap cells.
 
 ==================================== ============
 Figure                               Measured
 ==================================== ============
-hold buffers and delay cells         16
-their area                           261 um2
-standard-cell area                   709,427 um2
-share (limit under 8%)               0.04%
+hold buffers and delay cells         473
+their area                           7,731 um2
+standard-cell area                   740,954 um2
+share (limit under 8%)               1.04%
 ==================================== ============
 
 6 Measurement
@@ -128,11 +140,10 @@ shift mode gives the ``scan_clk`` spread below each clock mux.
 ``make clock-report-bad`` moves the clock pin of bank 0 onto a write
 broadcast register's clock net and must see the report fail.
 
-Every figure in this document comes from the tree-stage run on the
-scan-stitched placement (placed setup WNS -0.265 ns, ideal clocks), with
-parasitics estimated from placement. They are estimates until the routed
-database is measured with its extracted SPEF, which has not been done.
-The Metal5 wire model holds only if the router keeps the clock nets
-above the leaves on Metal5 and TopMetal1. The offsets were not measured
+The figures of sections 2, 3 and 5 come from the routed database of
+run 11 (``8_final.odb``) with the slow-corner SPEF that the views stage
+extracts, those of section 4 from the tree stage of run 5. The shift-mode
+pass was not reached in run 11, because the ``clk_smp`` report failed
+first. The offsets were not measured
 at the fast corner, where they shrink with the tree delay. The SRAM
 timing views are the kit's Liberty models.

@@ -7,7 +7,8 @@ Runs
 ====
 
 Each row is one run of the flow on the full design. Slack is setup at the
-slow corner in ``func``, and hold the worst of both corners. Runs before
+slow corner in ``func``, and hold the worst of both corners (of both
+modes for sign-off runs). Runs before
 the clock tree use ideal clocks, so their hold figures are not meaningful.
 Area is standard-cell area without fill.
 
@@ -21,4 +22,8 @@ ID  Date       Stage       WNS ns  TNS ns  Hold ns  Overflow DRC   Area um2    R
 5   2026-12-23 clock tree  +0.151  0.000   +0.051   \-       \-    709427      r04_clock_tree.rst
 6   2026-12-23 global rte  \-      \-      -0.081   0        \-    \-          r05_global_route.rst
 7   2026-12-23 routed      -0.635  -2.93   -0.364   0        0     \-          r07_route.rst
+8   2026-12-23 global rte  \-      \-      \-       0        \-    709427      r08_rebuild.rst
+9   2026-12-24 sign-off    +0.250  0.000   -0.225   0        0     737673      r09_signoff.rst
+10  2026-12-24 synthesis   \-      \-      \-       \-       \-    \-          r10_rtl_check.rst
+11  2026-12-24 sign-off    +0.262  0.000   +0.007   0        0     740954      r11_eco.rst
 === ========== =========== ======= ======= ======== ======== ===== =========== ==================
