@@ -25,12 +25,19 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ------------------------------------------------------------
 
-set utilisation 0.52
-set aspect      1.6
 set site_width  0.48
 set row_height  3.78
 set margin_x    10.08
 set margin_y    11.34
+
+# The outline was fixed at RTL freeze (doc/plan.rst, Outline): 52% of
+# the core held the frozen netlist's cells and macros at an aspect of
+# 1.6. It stays fixed, so that a later synthesis change moves no macro,
+# pin or strap.
+set core_width  2352.48
+set core_height 1470.42
+set die_width   [expr {$core_width + 2 * $margin_x}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
 
 set cell_area  0.0
 set macro_area 0.0
@@ -43,12 +50,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-set core_area   [expr {($cell_area + $macro_area) / $utilisation}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {round($aspect * $core_height / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
 
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
     $cell_area $macro_area $core_width $core_height]

@@ -37,6 +37,20 @@ hierarchy -check -top alehoof_acq
 # Generic synthesis
 # ------------------------------------------------------------
 
+# Register arrays are mapped to flip-flops ahead of synth. Read as
+# memories, synth widens them (bank_word by four) and the flip-flops lose
+# their RTL names, so the register-by-register comparison with the RTL
+# finds no partner for them.
+yosys proc
+flatten
+memory_collect
+memory_map
+
+# Every flip-flop stays until it is mapped to a cell. Without this, synth
+# merges flip-flops that behave alike once loaded (two run flags, the top
+# bit of a binary pointer and its Gray copy), and the netlist no longer
+# has one flip-flop for each RTL register.
+setattr -set keep 1 t:\$*dff*
 synth -flatten -booth -top alehoof_acq
 opt -purge
 
@@ -50,6 +64,7 @@ yosys rename -wire t:*DFF*
 # ------------------------------------------------------------
 
 dfflibmap -liberty $stdcell_lib {*}$dont_use
+setattr -unset keep t:*
 opt
 setundef -zero
 

@@ -248,7 +248,9 @@ module capture (
   // the high-band word in the next one, which is always an even beat.
   logic        hi_pending;
   logic [63:0] hi_word;
-  logic [11:0] hi_addr;
+  // The high-band word always goes to the odd address of its pair, so
+  // bit 0 of its address is a constant and not stored.
+  logic [11:1] hi_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,12 +263,12 @@ module capture (
   always_ff @(posedge clk) begin
     if (writing) begin
       hi_word <= {hi_data, hi_even};
-      hi_addr <= slot_base | offset | 12'd1;
+      hi_addr <= slot_base[11:1] | offset[11:1];
     end
   end
 
   assign wr_valid = writing | hi_pending;
-  assign wr_addr  = hi_pending ? hi_addr : slot_base | offset;
+  assign wr_addr  = hi_pending ? {hi_addr, 1'b1} : slot_base | offset;
   assign wr_data  = hi_pending ? hi_word : {lo_data, lo_even};
 
   assign capture_busy = slot_open;

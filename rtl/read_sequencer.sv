@@ -60,23 +60,35 @@ module read_sequencer #(
   // ----------------------------------------------------------
 
   // Slot size and post-trigger count never change while a segment is
-  // stored, so these are plain pipeline registers.
-  logic [11:0] slot_mask;
+  // stored, so these are plain pipeline registers. The slot mask keeps
+  // bits 11..1 only, because the pointers count pairs.
+  logic [11:0] slot_mask_next;
+  logic [11:1] slot_mask;
   logic [11:0] slot_pairs;
   logic [11:0] body_words;
+
+  // The stamp correction 2 * WARM - 2 * (S - P) is even and lies within
+  // -8190 .. 2 * WARM, so only bits 13..1 are stored: bit 0 is always 0
+  // and bits 28..14 repeat bit 13.
+  logic [28:0] stamp_delta_next;
+  logic [13:1] stamp_delta_q;
   logic [28:0] stamp_delta;
+
+  assign slot_mask_next   = (12'd1 << cfg_slot_log2) - 12'd1;
+  assign stamp_delta_next = 29'(2 * WARM) - {16'd0, slot_pairs - cfg_post, 1'b0};
+  assign stamp_delta      = {{15{stamp_delta_q[13]}}, stamp_delta_q, 1'b0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_mask   <= '0;
-      slot_pairs  <= '0;
-      body_words  <= '0;
-      stamp_delta <= '0;
+      slot_mask     <= '0;
+      slot_pairs    <= '0;
+      body_words    <= '0;
+      stamp_delta_q <= '0;
     end else begin
-      slot_mask   <= (12'd1 << cfg_slot_log2) - 12'd1;
-      slot_pairs  <= 12'd1 << (cfg_slot_log2 - 4'd1);
-      body_words  <= slot_pairs - 12'(WARM);
-      stamp_delta <= 29'(2 * WARM) - {16'd0, slot_pairs - cfg_post, 1'b0};
+      slot_mask     <= slot_mask_next[11:1];
+      slot_pairs    <= 12'd1 << (cfg_slot_log2 - 4'd1);
+      body_words    <= slot_pairs - 12'(WARM);
+      stamp_delta_q <= stamp_delta_next[13:1];
     end
   end
 
@@ -87,7 +99,7 @@ module read_sequencer #(
   logic        next_valid;
   logic [5:0]  next_index;
   logic [39:0] next_stamp;
-  logic [11:0] next_start;
+  logic [11:1] next_start;
   logic        head0_issue;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -115,7 +127,7 @@ module read_sequencer #(
     if (desc_ack) begin
       next_index <= desc_index;
       next_stamp <= desc_data[63:24];
-      next_start <= desc_data[11:0];
+      next_start <= desc_data[11:1];
     end
   end
 
@@ -290,8 +302,11 @@ module read_sequencer #(
   logic [1:0]       fetch_eligible;
   logic [1:0]       fetch_warm;
   logic [1:0]       fetch_last;
-  logic [11:0]      fetch_base   [2];
-  logic [11:0]      fetch_offset [2];
+  // Segment starts are pair addresses (bit 0 clear, as capture writes
+  // them), and the band supplies bit 0 of a read address, so the
+  // pointers hold bits 11..1 only.
+  logic [11:1]      fetch_base   [2];
+  logic [11:1]      fetch_offset [2];
   logic [11:0]      fetch_word   [2];
   logic [CBITS-1:0] occupancy    [2];
   logic [1:0]       warm_full;
@@ -340,7 +355,7 @@ module read_sequencer #(
         end
         if (issue_here) begin
           fetch_word[b]   <= fetch_word[b] + 12'd1;
-          fetch_offset[b] <= (fetch_offset[b] + 12'd2) & slot_mask;
+          fetch_offset[b] <= (fetch_offset[b] + 11'd1) & slot_mask;
           if (fetch_last[b]) begin
             fetch_busy[b] <= 1'b0;
           end
@@ -378,7 +393,7 @@ module read_sequencer #(
     end else if (~request_denied) begin
       rd_req <= request_issue;
       if (request_issue) begin
-        rd_addr      <= fetch_base[request_band] | fetch_offset[request_band] | {11'd0, request_band};
+        rd_addr      <= {fetch_base[request_band] | fetch_offset[request_band], request_band};
         request_warm <= fetch_warm[request_band];
         last_band    <= request_band;
       end

@@ -93,3 +93,14 @@ min    = 2.0
 [[goal]]
 figure = "bench_out_rate_busy"
 min    = 1.9
+
+# ------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------
+
+# Fixed at RTL freeze: 2372.64 x 1493.10 um die, core 2352.48 x 1470.42 um
+# (1.6:1) from 52% utilisation of the frozen netlist's cell and macro area
+[[goal]]
+figure = "die_area_um2"
+min    = 3542000
+max    = 3543000
