@@ -73,7 +73,7 @@ INPUTS_synth     = $(RTL_FILES) flow/synth.tcl flow/abc.script
 SETTINGS_synth   = TAPS=$(TAPS) ABC=$(ABC_PERIOD_PS) FILES=$(RTL_FILES) INC=$(RTL_INCLUDES)
 INPUTS_floorplan = $(OUT)/1_synth.v flow/setup.tcl flow/floorplan.tcl $(SDC_PARTS) $(SRAM_VIEWS)
 INPUTS_pdn       = $(PDN_INPUT) flow/setup.tcl flow/pdn.tcl $(SRAM_VIEWS)
-INPUTS_place     = $(OUT)/3_pdn.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_report.tcl $(SDC_PARTS) $(SRAM_VIEWS)
+INPUTS_place     = $(OUT)/3_pdn.odb flow/setup.tcl flow/place.tcl flow/bank_channels.tcl flow/scan_stitch.tcl flow/place_report.tcl $(SDC_PARTS) $(SRAM_VIEWS)
 
 $(STAMPS)/floorplan.sum: $(OUT)/1_synth.v $(SRAM_VIEWS)
 $(STAMPS)/pdn.sum:       $(PDN_INPUT)
@@ -84,12 +84,18 @@ $(STAMPS)/place.sum:     $(OUT)/3_pdn.odb
 # ------------------------------------------------------------
 
 # The kit's SRAM Liberty gives the output capacitance limit in farads
-# under a pF unit (6.4e-14), which stops repair_design. The flow reads a
-# copy with 0.064 pF, while sign-off reads the kit's own view.
+# under a pF unit (6.4e-14), which stops repair_design, so the flow reads a
+# copy. The copy also tightens the SRAM pin limits to about 75% (0.45 ns
+# of 0.5952 slow, 0.29 of 0.38 fast, 50 fF of 64), so that placement, the
+# tree and the eco stage repair with room for the routed parasitics.
+# Sign-off reads the kit's own view.
 $(VIEWS)/%.lib: $(KIT_LIB)/%.lib
 	@mkdir -p $(@D)
-	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
-	grep -q 'max_capacitance  : 0.064' $@
+	sed -E -e 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.050/' \
+	    -e 's/max_transition( +): "0.5952"/max_transition\1: 0.45/' \
+	    -e 's/max_transition( +): "0.38"/max_transition\1: 0.29/' $< > $@
+	grep -q 'max_capacitance  : 0.050' $@
+	! grep -Eq 'max_transition +: "0\.(5952|38)"' $@
 
 # ------------------------------------------------------------
 # 1 Synthesis

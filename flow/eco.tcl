@@ -76,6 +76,102 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# ------------------------------------------------------------
+# Macro clock taps
+# ------------------------------------------------------------
+
+# The tree stage sets each tap on estimated clock wires, and the routed
+# leaf nets move the mean register arrival by about 0.3 ns. Each tap is
+# trimmed here against the extracted arrivals: a delay cell ahead of its
+# driver when the macros arrive early of the mean plus the offset, and the
+# tree stage's delay cell taken out when they arrive late.
+proc arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set times  {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ slow \S+ clk_smp \^ \(clock prop\)} [$path tag]]} {
+                lappend times [expr {[$path arrival] * 1e9}]
+            }
+        }
+        $paths finish
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+set tap_trims {}
+if {$mode eq "func"} {
+    set macro_offset   -1.0
+    set trim_tolerance  0.06
+    set delay_cells {
+        0.45 sg13g2_dlygate4sd3_1
+        0.25 sg13g2_dlygate4sd1_1
+        0.13 sg13g2_buf_1
+    }
+
+    sta::worst_slack_cmd max
+    set times {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock] || [string match *gcp* [[$inst getMaster] getName]]} continue
+        set time [arrival $pin]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    set mean   [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+    set target [expr {$mean + $macro_offset}]
+    puts [format "eco func: mean register arrival %.3f ns, macro target %.3f ns" $mean $target]
+
+    foreach driver [$block getInsts] {
+        set name [$driver getName]
+        if {![string match clk_smp_tap_*_driver $name]} continue
+        set macro_pins [lmap iterm [[[$driver findITerm X] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}
+        }]
+        set arrivals [lmap iterm $macro_pins {
+            arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }]
+        set error [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $target}]
+        set action "kept"
+
+        set input [[$driver findITerm A] getNet]
+        set above [[$input getFirstOutput] getInst]
+        if {$error > $trim_tolerance && [string match sg13g2_dly* [[$above getMaster] getName]]} {
+            # Late: the delay cell ahead of the driver is taken out.
+            set source [[$above findITerm A] getNet]
+            [$driver findITerm A] disconnect
+            [$driver findITerm A] connect $source
+            odb::dbInst_destroy $above
+            if {[llength [$input getITerms]] == 0} {
+                odb::dbNet_destroy $input
+            }
+            set action "delay cell removed"
+        } elseif {$error < -$trim_tolerance} {
+            foreach {delay cell} $delay_cells {
+                if {-$error >= $delay * 0.55} {
+                    lassign [$driver getLocation] x y
+                    insert_buffer -buffer_cell $cell \
+                        -net         [get_nets [$input getName]] \
+                        -load_pins   [get_pins $name/A] \
+                        -location    [list [expr {double($x) / $dbu - 4.0}] [expr {double($y) / $dbu}]] \
+                        -buffer_name ${name}_trim \
+                        -net_name    ${name}_trim
+                    set action "$cell added"
+                    break
+                }
+            }
+        }
+        lappend tap_trims [format "%-28s %+7.3f ns  %s" $name $error $action]
+        puts "eco func: [lindex $tap_trims end]"
+    }
+}
+
 if {$mode eq "func"} {
     # test_mode is constant in both modes, so repair skips the nets behind it,
     # but their slew and capacitance are still judged. It is freed for the
@@ -244,6 +340,9 @@ puts $file [format "%-34s %12d"      "router violations"               $violatio
 puts $file [format "%-34s %12d"      "unrouted signal nets"            $unrouted]
 puts $file [format "%-34s %12.1f min" "stage" [expr {([clock seconds] - $started) / 60.0}]]
 puts $file [format "%-34s %12d"      "threads"                         $::env(NUM_THREADS)]
+foreach line $tap_trims {
+    puts $file "tap $line"
+}
 close $file
 
 if {!$clean} {

@@ -48,3 +48,39 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
     > $reports/${name}_hold_fast.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/${name}_electrical.rpt
+
+# ------------------------------------------------------------
+# SRAM pins
+# ------------------------------------------------------------
+
+# Worst data input slew and output load over the macro pins at the slow
+# corner, against the kit's limits. The clock pins have their own report.
+set slew_limit 0.5952
+set load_limit 64.0
+set worst_slew {0.0 none}
+set worst_load {0.0 none}
+set scene      [sta::find_scene slow]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        if {[regexp {/A_(BIST_)?CLK$} [get_full_name $pin]]} continue
+        if {[get_property $pin direction] eq "input"} {
+            set slew [get_property $pin slew_max]
+            if {$slew > [lindex $worst_slew 0]} {
+                set worst_slew [list $slew [get_full_name $pin]]
+            }
+        } elseif {[get_property $pin direction] eq "output"} {
+            set load [expr {[$net capacitance $scene max] * 1e15}]
+            if {$load > [lindex $worst_load 0]} {
+                set worst_load [list $load [get_full_name $pin]]
+            }
+        }
+    }
+}
+
+set file [open $reports/${name}_sram_pins.txt w]
+puts $file [format "%-24s %8.3f ns of %.4f  %s" "worst SRAM input slew" [lindex $worst_slew 0] $slew_limit [lindex $worst_slew 1]]
+puts $file [format "%-24s %8.2f fF of %.1f    %s" "worst SRAM output load" [lindex $worst_load 0] $load_limit [lindex $worst_load 1]]
+close $file

@@ -22,6 +22,14 @@ foreach port {test_mode scan_en} {
 }
 
 # ------------------------------------------------------------
+# Bank channels
+# ------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+source flow/bank_channels.tcl
+
+# ------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------
 
@@ -37,6 +45,7 @@ global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 # ------------------------------------------------------------
 
 source flow/scan_stitch.tcl
+release_bank_channel_cells
 
 # ------------------------------------------------------------
 # Repair and legalisation

@@ -17,8 +17,9 @@ define_corners slow fast
 
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-# The SRAM views come from the build, where their output capacitance
-# limit is given in pF, where the kit writes 64 fF as 6.4e-14 pF.
+# The SRAM views come from the build, with the output capacitance limit
+# in pF (the kit writes 64 fF as 6.4e-14) and the pin limits tightened to
+# about 75% of the kit's, so that repair keeps room for routing.
 foreach macro $macros {
     read_liberty -corner slow $::env(MACRO_LIB_DIR)/${macro}_slow_1p08V_125C.lib
     read_liberty -corner fast $::env(MACRO_LIB_DIR)/${macro}_fast_1p32V_m55C.lib

@@ -71,9 +71,16 @@ reason = "AHB-Lite deasserts HRESETn synchronously to HCLK; the address-phase ca
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
-from   = ["rst_smp_n", "rst_rd_n", "hresetn", "u_ahb_slave.smp_up", "u_output_fifo.rd_alive", "u_rst_smp_sync.stage[1]"]
-to     = ["u_rst_smp_sync.stage", "u_rst_rd_sync.stage", "u_hresetn_sync.stage", "*"]
-reason = "reset inputs and run flags released through reset_sync chains"
+from   = ["rst_smp_n", "rst_rd_n", "hresetn", "u_rst_smp_sync.stage[1]"]
+to     = ["u_rst_smp_sync.stage", "u_rst_rd_sync.stage", "u_hresetn_sync.stage", "u_output_fifo.u_toggle_reset.stage"]
+reason = "reset inputs released through reset_sync chains; the released clk_smp reset also resets the LAST toggle through a clk_rd reset_sync chain"
+
+[[crossing]]
+scheme = "synchroniser"
+modes  = ["func"]
+from   = ["u_ahb_slave.smp_up", "u_output_fifo.smp_alive", "u_output_fifo.rd_alive"]
+to     = ["u_ahb_slave.u_sync_smp_up.stage[0]", "u_output_fifo.u_sync_smp_alive.stage[0]", "u_output_fifo.u_sync_rd_alive.stage[0]"]
+reason = "run flags that rise once their domain leaves reset, each read through a two-stage synchroniser"
 
 [[crossing]]
 scheme = "qualified"
