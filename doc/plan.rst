@@ -85,8 +85,23 @@ With about 0.62 mm2 of standard cells the core must hold
 (1.251 + 0.62) / 0.52 = 3.60 mm2. A 1.6:1 rectangle of that area has a
 height of sqrt(3.60 / 1.6) = 1.50 mm and a width of 2.40 mm, so the core
 is 2400 x 1500 um. The utilisation is then 1.871 / 3.600 = 52.0%. The
-outline is fixed at RTL freeze, and the cell area of the first synthesis
-sets ``TAPS`` (6 to 12) so that the 0.62 mm2 holds.
+cell area of the first synthesis sets ``TAPS`` (6 to 12) so that the
+0.62 mm2 holds.
+
+The outline was fixed at RTL freeze from the frozen netlist, whose
+standard cells took 547,441 um2. At 52% the core then holds
+(1,251,308 + 547,441) / 0.52 = 3,459,133 um2, which at 1.6:1 and on the
+row and site grid gives the table below. ``flow/floorplan.tcl`` writes
+these sizes as constants, so that a later synthesis change moves no
+macro, pin or strap.
+
+======= ===================== ============================
+Outline Size (um)             Margin (um)
+======= ===================== ============================
+core    2352.48 x 1470.42     389 rows of 3.78, 4901 sites
+die     2372.64 x 1493.10     10.08 east and west, 11.34
+                              north and south
+======= ===================== ============================
 
 2.2 Regions
 -----------
@@ -159,12 +174,30 @@ ones and the BIST inputs inactive, with the tie cells in the channels.
 
 Each 100 um channel holds both facing banks' read data registers, their
 address and enable steering, the buffers of the broadcast write data and
-the tie cells. This is about 128 scan flip-flops of 63.5 um2 and some
-2,000 um2 of steering and buffers, or about 10,000 um2 per channel. With a
-40 um halo on both pin edges only a strip of 20 x 784.48 um (15,690 um2)
-is left for cells, which gives about 65% before the macro-input delay
-cells of section 6.4 are added. This is recorded as finding D2 of the
-design review and is checked on the placement density map.
+the tie cells. With a 40 um halo on both pin edges a strip of five rows
+(18.9 x 784.48 um) is left for cells. This is finding D2 of the design
+review.
+
+The strip is planned at placement (``flow/bank_channels.tcl``), from the
+bank instances and their pins, before global placement.
+
+1. Each bank's 64 read data registers (``bank_word``) are placed in the
+   two rows next to their bank, each at the x of its ``A_DOUT`` pin, so
+   that every ``A_DOUT`` net is about 45 um long.
+2. Each pair gets one ``sg13g2_buf_2`` for each write data bit in the
+   middle row, at the x of its ``A_DIN`` pins. It drives the pins of both
+   banks (about 100 um of wire), while the register ``write_word`` drives
+   the four buffers of its bit through a tree that repair builds.
+3. The constant macro pins (``A_BM``, ``A_DLY`` and the BIST port) share
+   tie cells, up to eight pins each (the library's fanout limit), which
+   takes a pair from 414 tie cells to 53.
+
+The planned cells are fixed through global placement and scan stitching
+and then set free, so that repair and legalisation move them only where a
+cell is resized. The rows then hold about 70% of cells: 128 scan
+flip-flops of 16.8 um, 64 buffers and 53 tie cells take 2,400 um of the
+3,922 um of rows, and the steering, clock and repair cells take part of
+the rest.
 
 The 15.64 um gap between the two pairs of a column faces no macro pins.
 It is a placement blockage, because cells placed there sit far from their
@@ -307,6 +340,16 @@ hold, and a larger one pushes the macro taps below the delay that the
 trunk needs to reach them (section 3.2). At the fast corner the offset
 shrinks with the tree delay, and the macro's 0.41 ns hold is covered by
 the same margin.
+
+The tree stage sets each macro tap on estimated clock wires, but the
+routed leaf nets moved the mean register arrival 0.34 ns later in run 11
+while the taps moved little. The ``eco`` stage therefore trims every tap
+on the extracted slow-corner parasitics before its repair. A tap whose
+macros arrive more than 0.06 ns early of the mean plus the offset gets a
+delay cell ahead of its driver (``sg13g2_dlygate4sd3_1``,
+``sg13g2_dlygate4sd1_1`` or ``sg13g2_buf_1``, for 0.45, 0.25 or 0.13 ns),
+and a tap more than 0.06 ns late loses the delay cell that the tree stage
+put there.
 
 3.4 One-cycle loops and other offsets
 -------------------------------------
@@ -464,7 +507,11 @@ until it is measured.
 ------------------
 
 The flow repairs with margins that the routed layout of run 7 showed to
-be needed. Nets are repaired to a slew of 1.0 ns, against 2.5 ns in the
+be needed. The SRAM views that the flow reads tighten the macros' pin
+limits to about 75% of the kit's (input slew 0.45 of 0.5952 ns at the slow
+corner and 0.29 of 0.38 ns at the fast one, output load 50 of 64 fF), so
+that placement, the clock tree and the ``eco`` stage repair with room for
+the routed parasitics. Sign-off reads the kit's own views. Nets are repaired to a slew of 1.0 ns, against 2.5 ns in the
 kit's Liberty, because weak cells on long nets lost up to 1.6 ns of slack
 between placement parasitics and the extracted layout. Setup is repaired
 after the clock tree with 0.3 ns in hand. After detailed routing the

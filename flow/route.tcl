@@ -14,6 +14,12 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block   [ord::get_db_block]
 set reports $out_dir/reports
 set started [clock seconds]
+
+# The channel write buffers' nets are held only through placement and
+# the tree, and take antenna diodes and repair from here on.
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
 file delete {*}[glob -nocomplain $reports/route_*.rpt]
 
 proc minutes_since {start} {
