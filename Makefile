@@ -317,16 +317,39 @@ check-gds-bad: $(OUT)/8_final.def
 	fi
 
 # Each corner and mode is a session of its own. The functional sessions
-# extract the SPEF that the shift sessions then read.
+# extract the SPEF that the shift sessions then read. The views land in
+# build/alehoof_acq/handoff/:
+#
+#   alehoof_acq.gds                  final layout, SRAM layouts merged
+#   alehoof_acq.v                    final netlist, scan chains included
+#   alehoof_acq.lef                  abstract
+#   alehoof_acq_func_slow.lib        timing models, func and shift modes
+#   alehoof_acq_func_fast.lib          at the slow and fast corners
+#   alehoof_acq_shift_slow.lib
+#   alehoof_acq_shift_fast.lib
+#   alehoof_acq_slow.spef            parasitics, capacitance x1.12
+#   alehoof_acq_fast.spef            parasitics, capacitance x0.88
+#   alehoof_acq_func.sdc             constraints as plain SDC
+#   alehoof_acq_shift.sdc
+#
+# The LEF and the four Liberty files are committed under views/, and
+# sign-off compares them with the ones built here. Copy them there after
+# a release run.
+VIEW_SESSIONS := slow:func fast:func slow:shift fast:shift
+INPUTS_views  += $(OUT)/8_final.gds
+
+$(STAMPS)/views.sum: $(OUT)/8_final.gds
+
 views: $(HANDOFF)/$(DESIGN).v
 
 $(HANDOFF)/$(DESIGN).v: $(STAMPS)/views.sum
-	@mkdir -p $(HANDOFF)
-	rm -f $@
-	for view in slow:func fast:func slow:shift fast:shift; do \
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	for view in $(VIEW_SESSIONS); do \
 	    CORNER=$${view%:*} MODE=$${view#*:} HANDOFF_DIR=$(HANDOFF) \
 	        $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$${view/:/_}.log || exit 1; \
 	done
+	cp $(OUT)/8_final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(OUT)/8_final.v $@
 	head -n 20 $(REPORTS)/final_timing_*.txt
 	ls -l $(HANDOFF)
