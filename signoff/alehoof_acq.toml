@@ -89,3 +89,15 @@ reason = "response fields held stable while the bridge acknowledge level is high
 scheme = "qualified"
 from   = ["u_output_fifo.storage"]
 reason = "FIFO words, read only after the synchronised write pointer has passed them"
+
+# ------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/alehoof_acq/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/alehoof_acq/handoff/*.lef"
