@@ -13,10 +13,11 @@ Alehoof-ACQ is seen from outside through four interfaces: the two ADC band
 inputs with trigger and time base on ``clk_smp``, the readout stream on
 ``clk_rd``, the AHB-Lite slave on ``hclk`` and the scan ports. Each of the
 three functional domains has its own asynchronous active-low reset. This
-document defines what can be observed at the ports and registers. The
-processing between them (packing, segment flow, interpolation, mixing and
-rounding) is defined in the Alehoof-ACQ Functional Description, sections 3
-to 6, and is not repeated here.
+document defines what can be observed at the ports and registers, and the
+outcome wherever two requests meet on one address or resource. The
+processing between the ports (packing, segment flow, interpolation, mixing
+and rounding) is defined in the Alehoof-ACQ Functional Description,
+sections 3 to 6.
 
 2 Ports
 =======
@@ -25,8 +26,10 @@ to 6, and is not repeated here.
 -------------
 
 Every port of ``alehoof_acq`` is listed below. Budgets are the input or
-output delay against the named clock in mode ``func``. In mode ``shift``
-every port except ``scan_clk`` is timed at 10 ns against ``scan_clk``.
+output delay against the named clock in mode ``func``, counted from the
+mean clock arrival at the block's registers (integration notes, section
+5). In mode ``shift`` every port except ``scan_clk`` is timed at 10 ns
+against ``scan_clk``.
 
 =================== ===== === ========== ====================== ==============================
 Port                Width Dir Clock      Budget (func)          Function
@@ -65,7 +68,7 @@ Port                Width Dir Clock      Budget (func)          Function
 ``rd_valid``        1     out clk_rd     3.6 ns                 ``rd_data`` holds a word
 ``rd_ready``        1     in  clk_rd     3.6 ns                 host takes the word
 ``scan_clk``        1     in             40.0 ns period         shift clock
-``test_mode``       1     in             static                 1 selects ``scan_clk`` for
+``test_mode``       1     in  static                            1 selects ``scan_clk`` for
                                                                 every register and bypasses
                                                                 the reset synchronisers
 ``scan_en``         1     in  chain      25% of period          1 shifts the chains
@@ -74,11 +77,13 @@ Port                Width Dir Clock      Budget (func)          Function
 =================== ===== === ========== ====================== ==============================
 
 The scan ports are timed in ``func`` against the clock of the chain that
-they serve, at 25% of its period (2.13 ns for ``clk_smp``, 2.5 ns for
-``hclk``, 2.0 ns for ``clk_rd``). Chains 0 to 5 run on ``clk_smp``, chain
-6 on ``hclk`` and chain 7 on ``clk_rd``, each from ``scan_in[n]`` to
-``scan_out[n]``. ``test_mode`` is held constant in each mode (0 in
-``func``, 1 in ``shift``).
+they serve, at 25% of its period (2.128 ns for ``clk_smp``, 2.5 ns for
+``hclk``, 2.0 ns for ``clk_rd``). ``scan_en`` and ``test_mode`` reach
+every chain and carry all three budgets. Chains 0 to 5 run on
+``clk_smp``, chain 6 on ``hclk`` and chain 7 on ``clk_rd``, each from
+``scan_in[n]`` to ``scan_out[n]``. ``scan_out[n]`` is the output of the
+last register of chain n in every mode, so in ``func`` it toggles with
+that register and carries no meaning.
 
 2.2 Registered ports
 --------------------
@@ -95,20 +100,23 @@ would halve the readout rate. That path has 8.0 - 3.6 - 0.24 = 4.16 ns.
 ----------
 
 ``clk_smp``, ``hclk`` and ``clk_rd`` are asynchronous to each other. Every
-clock must run while any reset is asserted, because each reset is released
-through synchronisers and each domain learns of the others' resets through
-synchronisers.
+clock must run while any reset is asserted and until it has been
+released, because each reset is released through a synchroniser and each
+domain learns of the others' resets through synchronisers.
 
 3.2 Reset length
 ----------------
 
 Each reset input is asserted asynchronously and released through a
-two-flop ``reset_sync`` in its own domain. The minimum assertion length of
-every reset input is 320 ns, which is 32 ``hclk``, 37 ``clk_smp`` and
+two-flop ``reset_sync`` in its own domain. The minimum assertion length
+of every reset input is 320 ns, which is 32 ``hclk``, 37 ``clk_smp`` and
 40 ``clk_rd`` cycles. It covers the two-flop release, the three-flop
 pointer synchronisers of the output FIFO, the four synchroniser passes of
-the AHB bridge handshake and the flush of the datapath pipeline. The resets
-may be asserted and released in any order and in any cycle.
+the AHB bridge handshake and the flush of the datapath pipeline. The
+resets may be asserted and released in any order and in any cycle, with
+one exception: ``hresetn`` must be released on an ``hclk`` edge, as
+AHB-Lite requires, because the address-phase register of section 3.4
+takes the pin without a synchroniser.
 
 3.3 One reset alone
 -------------------
@@ -119,37 +127,40 @@ port accepts a transfer while the logic behind it is in reset.
 ============= ============================= ===========================================
 Reset         Cleared                       Seen at the ports
 ============= ============================= ===========================================
-``rst_smp_n`` every ``clk_smp`` register:   ADC beats are ignored. ``rd_valid`` falls
-              capture disarmed, every slot  within a few ``clk_rd`` cycles, possibly
-              free, settings at reset       in the middle of a segment, and the
-              values, datapath and FIFO     segment being read is lost (no LAST is
-              write side empty              sent). Every AHB access ends with ERROR
-                                            while the slave sees ``clk_smp`` in reset.
+``rst_smp_n`` every ``clk_smp`` register:   ADC beats are ignored. ``rd_valid`` is 0
+              capture disarmed, every slot  from the fourth ``clk_rd`` edge after
+              free, settings at reset       ``rst_smp_n`` falls. A word transferred
+              values, datapath and FIFO     up to that edge is the next word of the
+              write side empty              old stream, and the rest of the segment
+                                            being read is lost. Every AHB access ends
+                                            with ERROR while the slave sees
+                                            ``clk_smp`` in reset.
 ``hresetn``   AHB slave and the bridge's    ``ahb_hreadyout`` is 1 and ``ahb_hresp``
               ``hclk`` side                 0 while ``hresetn`` is low. An access that
                                             was in the bridge may or may not take
                                             effect, and its response is lost. Settings,
                                             capture and readout run on.
-``rst_rd_n``  FIFO read side and readout    ``rd_valid`` is 0. Capture runs on. The
-              port                          write side flushes the datapath and the
-                                            sequencer returns to the oldest segment
-                                            whose LAST word has not been accepted.
+``rst_rd_n``  FIFO read side and readout    ``rd_valid`` and ``rd_data`` are 0. Capture
+              port                          runs on. The write side flushes the
+                                            datapath, and the sequencer returns to the
+                                            oldest segment whose LAST word has not been
+                                            accepted.
 ============= ============================= ===========================================
 
 After ``rst_rd_n`` alone, the stream starts again with the HEAD0 word of
 the oldest segment whose LAST word the host has not accepted, once the read
 side is released and the write side has seen it. A segment whose LAST word
-was accepted before the reset is never sent again. That segment is processed
-with the settings active at its new start, so its samples can differ from
-the copy that was interrupted. The host must discard any part of a segment
-that it received without its LAST word.
+was accepted before the reset is never sent again. The segment sent again
+is processed with the settings active at its new start, so its samples can
+differ from the copy that was interrupted. The host must discard any part
+of a segment that it received without its LAST word.
 
 After ``rst_smp_n`` alone, the next word on the stream is the HEAD0 word of
 a new segment. The write side waits until it sees the read side running,
 and ``rd_valid`` stays 0 until both sides run.
 
-3.4 First access after a reset
-------------------------------
+3.4 First transfer after a reset
+--------------------------------
 
 The following table gives the first transfer that each port accepts after
 its reset ends.
@@ -158,27 +169,47 @@ its reset ends.
 Reset         First transfer
 ============= =====================================================================
 ``hresetn``   An address phase in the first ``hclk`` cycle after ``hresetn`` rises
-              is captured by a register on the raw reset. ``ahb_hreadyout`` stays
-              0 in its data phase until the slave has left reset, and the access
-              is then served normally.
+              is captured by a register on the raw pin. ``ahb_hreadyout`` stays 0
+              in its data phase until the slave has left reset and its
+              synchronisers have settled (four ``hclk`` edges), and the access is
+              then served normally.
 ``rst_smp_n`` An AHB access that reaches the slave before the slave sees the
-              release (two ``clk_smp`` edges, then two ``hclk`` edges) ends with
-              ERROR and changes nothing. ADC beats count from the first
-              ``clk_smp`` edge at which the domain is out of reset.
+              release (three ``clk_smp`` edges, then two ``hclk`` edges) ends with
+              ERROR and changes nothing. ADC beats are taken from the first
+              ``clk_smp`` edge at which the domain is out of reset, and the first
+              beat taken has timestamp 0.
 ``rst_rd_n``  ``rd_valid`` rises no earlier than both FIFO sides running. The first
               word is a HEAD0 word.
 ============= =====================================================================
 
+3.5 Test mode
+-------------
+
+``test_mode`` at 1 passes ``scan_clk`` to every register through the
+clock muxes and holds every internal reset released, whatever the reset
+inputs. With ``scan_en`` at 0 the block then works as in ``func`` on
+``scan_clk`` (AHB, capture and readout alike), and the functional clocks
+may stop. With ``scan_en`` at 1 the chains shift.
+
+The clock muxes are plain multiplexers. ``test_mode`` is therefore
+raised only while the functional clocks are stopped low and ``scan_clk``
+is low. It is lowered only with all three reset inputs asserted and
+``scan_clk`` low, and the resets are then released as in section 3.2.
+
 4 ADC inputs
 ============
 
-A beat is taken when its band's valid is 1 at a ``clk_smp`` edge. Only
-complete word pairs are stored, as defined in the Functional Description,
-section 3.3. ``adc_trigger`` refers to the beat of the same cycle in both
-bands. ``adc_sync`` sets the timestamp of the beat in the same cycle to 0
-and restarts the packers. Capture never applies back-pressure, and beats
-that arrive while no slot is free, while capture is disarmed or while
-``rst_smp_n`` is asserted are dropped without indication.
+A beat is taken when its band's valid is 1 at a ``clk_smp`` edge.
+``adc_trigger`` refers to the beat of the same cycle in both bands.
+``adc_sync`` sets the timestamp of the beat in the same cycle to 0 and
+restarts the packers, so that beat starts a word. Only complete word
+pairs are stored, as defined in the Functional Description, section 3.3.
+
+While a slot is open, an incomplete pair or an ``adc_sync`` restarts the
+slot and adds 1 to ``STATUS.GAPS`` (Functional Description, section 4.4).
+Capture never applies back-pressure. Beats that arrive while capture is
+disarmed, while every slot is occupied or while ``rst_smp_n`` is asserted
+are dropped without indication, and are not counted as gaps.
 
 5 Readout stream
 ================
@@ -199,6 +230,7 @@ A word transfers at a rising ``clk_rd`` edge at which ``rd_valid`` and
    cycle while words are available. The block produces at most one word
    per ``clk_smp`` cycle, so a host that holds ``rd_ready`` at 1 never
    limits the rate.
+5. ``rd_valid`` may be 0 between any two words, also within a segment.
 
 5.2 Word format
 ---------------
@@ -222,6 +254,20 @@ The headers carry everything that the host needs to place the samples in
 time, so the stream never depends on a descriptor that a later segment
 may overwrite.
 
+5.3 Output FIFO
+---------------
+
+The output FIFO holds 16 words. A word written on the ``clk_smp`` side is
+seen by the read side through the write pointer's three-flop
+synchroniser. An entry that the host empties is seen free by the write
+side after the read pointer's three-flop synchroniser and a decode
+register (four ``clk_smp`` edges), so the free space that it counts is never overstated.
+The sequencer issues a beat only while that free space exceeds the words
+still in the datapath, so the FIFO never overflows and no word is
+dropped. While the host holds ``rd_ready`` at 0 the FIFO fills, the
+recombiner stops and the banks are no longer read. Capture does not
+stop, and once every slot is occupied it drops beats (section 4).
+
 6 AHB-Lite slave
 ================
 
@@ -233,8 +279,9 @@ An address phase is taken when ``ahb_hsel``, ``ahb_hready`` and
 single transfers. IDLE and BUSY transfers get a zero-wait OKAY response.
 Only one access is in progress at a time, and the slave inserts wait
 states (``ahb_hreadyout`` 0) while the access crosses into ``clk_smp`` and
-back. The number of wait states depends on the phase of the two clocks and
-on descriptor SRAM traffic, and the master must not rely on it.
+back, at least one for every access. The number of wait states depends
+on the phase of the two clocks and on descriptor SRAM traffic, and the
+master must not rely on it.
 
 6.2 Responses
 -------------
@@ -296,16 +343,16 @@ Address   Name        Access Reset     Fields
 
 Reads of ``LO_FREQ`` and of the coefficients return the shadow values,
 with coefficients sign-extended to 32 bits. Writing 0 to ``APPLY`` has no
-effect, and writing 1 while it reads 1 has no further effect. Writing 1 to
-``CTRL.ARM`` while it is 1 changes nothing. Every register returns to its
-reset value on ``rst_smp_n`` and keeps its value through ``hresetn`` and
-``rst_rd_n``.
+effect. Writing 1 to ``CTRL.ARM`` while it is 1 changes nothing. Every
+register returns to its reset value on ``rst_smp_n`` and keeps its value
+through ``hresetn`` and ``rst_rd_n``.
 
-7.2 STATUS
-----------
+7.2 STATUS and POINTERS
+-----------------------
 
 ``STATUS`` holds the fields below. The counters head, read and tail are
-those of ``POINTERS``, modulo 128.
+those of ``POINTERS``, modulo 128. Every field of one read is taken in
+the same ``clk_smp`` cycle.
 
 ======== ======================= ==============================================
 Bits     Field                   Meaning
@@ -313,13 +360,20 @@ Bits     Field                   Meaning
 [0]      armed                   ``CTRL.ARM``
 [1]      busy                    a slot is open
 [7:2]    zero
-[15:8]   GAPS                    slot restarts caused by gaps, saturating at
-                                 255, cleared only by ``rst_smp_n``
+[15:8]   GAPS                    slot restarts caused by gaps and by
+                                 ``adc_sync``, saturating at 255, cleared only
+                                 by ``rst_smp_n``
 [22:16]  occupied                head - tail, the open slot included
-[29:23]  unread                  closed segments that the sequencer has not
-                                 started (closed count - read)
+[29:23]  unread                  closed segments whose descriptor the
+                                 sequencer has not fetched yet
 [31:30]  zero
 ======== ======================= ==============================================
+
+In ``POINTERS``, head counts the slots that capture has taken, read the
+descriptors that the sequencer has fetched, and tail the segments whose
+LAST word the host has accepted. The slot of a count c is c mod N. A slot
+that capture abandons (``CTRL.ARM`` cleared) is given back, and head
+steps back by one. During a replay after ``rst_rd_n``, read equals tail.
 
 7.3 Descriptors
 ---------------
@@ -329,7 +383,7 @@ The descriptor of slot s has the layout below.
 ========= =========================================================
 Bits      Field
 ========= =========================================================
-[11:0]    start word address
+[11:0]    start word address (even)
 [23:12]   length in words minus one (2^k - 1)
 [63:24]   trigger timestamp T
 ========= =========================================================
@@ -348,23 +402,29 @@ power-up.
 ====================
 
 The table below gives the outcome wherever two requests can meet on one
-address or resource. "Free" means that either order can occur and the
+address or resource. "Free" means that either outcome can occur and the
 testbench must accept both.
 
 =============================== ==========================================================
 Requests                        Outcome
 =============================== ==========================================================
-capture write and sequencer     Capture wins. The read is retried in the next cycle,
-read on one bank in one cycle   when capture writes another bank. The two never address
-                                the same word, because the sequencer reads only closed
-                                segments and capture writes only its open slot. No data
-                                effect.
-capture descriptor write and    Capture's write is made first. The readback is served in
-``DESC_LO`` readback of the     a later cycle and returns the new descriptor. A readback
-same slot                       served in an earlier cycle returns the old one. Which of
-                                the two the host gets is free, but the 64 bits never mix.
-sequencer descriptor fetch and  The fetch wins and the readback waits one cycle. No data
-``DESC_LO`` readback            effect.
+capture write and sequencer     Capture wins. The read is refused in that cycle and
+read on one bank in one cycle   retried with the same address in the next, when capture
+                                writes a bank of the other parity, so the retry is always
+                                granted. The two never address the same word, because
+                                the sequencer reads only closed segments and capture
+                                writes only its open slot.
+capture write and sequencer     Both are served in the same cycle.
+read on two banks
+capture descriptor write,       The write is made in the cycle after the segment closes.
+sequencer fetch and register    In the closing cycle neither read is granted. Otherwise
+readback on the descriptor      the fetch goes first and the readback waits. The closed
+SRAM                            count advances with the write, so a fetch never returns
+                                the slot's previous descriptor.
+capture descriptor write and    A readback served before the write returns the old
+``DESC_LO`` readback of the     descriptor, and one served after it the new one. Which
+same slot                       of the two the host gets is free, but the 64 bits never
+                                mix.
 ``DESC_LO[s]``, then            ``DESC_HI`` returns the half latched by the last
 ``DESC_HI[t]``                  ``DESC_LO``, also when t differs from s.
 write of ``LO_FREQ`` or a       The shadow set changes and the segment in progress is
@@ -373,22 +433,42 @@ uses the settings               ``APPLY``.
 write of ``LO_FREQ`` or a       ERROR, nothing changes (section 6.2).
 coefficient while ``APPLY``
 reads 1
-``APPLY`` with no segment in    The shadow set is copied into the pending set at once and
-preparation                     ``APPLY`` reads 0. The next segment prepared uses it.
+``APPLY`` with no segment in    The shadow set is copied into the pending set in the
+preparation                     next cycle and ``APPLY`` reads 0. The next segment
+                                prepared uses it.
 ``APPLY`` while a segment is    The copy is made in the cycle in which that segment's
 being prepared                  HEAD0 enters the datapath. That segment runs with the
                                 previous pending set, and the new set applies from the
                                 next segment. Which segment is the first with the new
                                 set is free for the host, but no segment mixes old and
                                 new settings.
+``APPLY`` written 1 while it    No setting changes. If the write meets the copy cycle,
+reads 1                         ``APPLY`` stays 1 until one more copy of the same shadow
+                                set.
 ``CTRL.ARM`` cleared while a    The open segment is abandoned and its slot freed. If the
 segment closes                  write takes effect in the cycle of the last post-trigger
                                 pair, the outcome is free: the segment either closes
                                 completely or is abandoned.
+``CTRL.ARM`` set with every     Capture takes a slot in the cycle after the write side
+slot occupied                   has seen a LAST acceptance. Beats until then are
+                                dropped.
 ``SLOT_CFG`` or ``POST_CFG``    ERROR unless ``CTRL.ARM`` is 0, no slot is open and head
 write with segments present     equals tail.
+host stops taking words         The FIFO fills and the recombiner waits (section 5.3).
+                                No word is lost. Capture goes on and may fill every slot.
+FIFO empty                      ``rd_valid`` falls after the last word is taken and rises
+                                with the next word.
+LAST accepted, then             A LAST accepted at any edge before the reset frees its
+``rst_rd_n``                    slot, and the replay starts at the next segment. A LAST
+                                not accepted is sent again with its segment.
 ``rst_rd_n`` during a segment   The segment is sent again from HEAD0 (section 3.3).
 ``rst_smp_n`` during a segment  The segment is lost, and all slots are freed.
+AHB access and ``rst_smp_n``    ERROR, unless the response was already on its way. In
+                                either case every register is at its reset value
+                                afterwards.
+AHB access and ``hresetn``      The response is lost, and a write may or may not take
+                                effect. A new access waits until the old one has ended
+                                in ``clk_smp``.
 =============================== ==========================================================
 
 9 Settings update
