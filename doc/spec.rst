@@ -50,18 +50,16 @@ released through a ``reset_sync`` (two flip-flops) in its own domain. While
 ``test_mode`` is 1 the synchronisers are bypassed and the internal resets
 are held released.
 
-The minimum assertion length of each reset input is 32 cycles of ``hclk``
-(320 ns), which is 37 ``clk_smp`` and 40 ``clk_rd`` cycles. This covers the
-two-flop release, the three-flop pointer synchronisers of the output FIFO,
-the bridge handshake (four synchroniser passes) and the pipeline flush of
-the datapath. All clocks must run during a reset.
+The minimum assertion length of each reset input, and what each reset
+alone shows at the ports, are given in the interface description,
+section 3. All clocks must run during a reset.
 
 ``rst_smp_n`` alone
   Clears every ``clk_smp`` register: capture is disarmed, every slot is
   free, every setting returns to its reset value, the datapath pipeline is
   emptied and the FIFO write pointer is zero. The read side of the FIFO
-  sees the write side stop (through a synchroniser) and drops ``rd_valid``
-  in a ``clk_rd`` cycle. The segment that was being read is lost. An AHB
+  sees the write side stop through a two-flop synchroniser and clears
+  ``rd_valid``. The rest of the segment that was being read is lost. An AHB
   access to a ``clk_smp`` register while ``clk_smp`` is in reset ends with
   an ERROR response. The ADC inputs are ignored.
 
@@ -195,9 +193,10 @@ Capture has priority and never stalls. The port registers take each beat
 at the first edge. The completed low-band word is taken by the bank
 array's write broadcast register at the second edge and written into its
 bank at the third. The high-band word of the same pair is written one
-cycle after the low-band word. The capture latency from a word's last
-sample at the pins to its bank write is 3 cycles for the low band and 4 for
-the high band, against the limit of 5.
+cycle after the low-band word, at the odd address of the pair. Capture
+keeps that address as bits 11..1, because bit 0 is always 1. The capture
+latency from a word's last sample at the pins to its bank write is 3
+cycles for the low band and 4 for the high band, against the limit of 5.
 
 5 Slot ownership
 ================
@@ -264,22 +263,12 @@ where saturate_12 limits to -2048 .. 2047.
 7 Readout stream
 ================
 
-Every 32-bit word on ``rd_data`` carries its type in [31:30] and the
-segment index (slot) in [29:24].
-
-====== ======== ==========================================================
-Type   Name     Bits [23:0]
-====== ======== ==========================================================
-0      HEAD0    timestamp T[23:0]
-1      HEAD1    [15:0] timestamp T[39:24], [19:16] k, [23:20] zero
-2      DATA     [11:0] out[2i], [23:12] out[2i+1]
-3      LAST     as DATA, the segment's last word
-====== ======== ==========================================================
-
-A segment is sent as HEAD0, HEAD1, then 8 (S - W) sample words, the last
-of type LAST. A word transfers on a rising ``clk_rd`` edge with ``rd_valid``
-and ``rd_ready`` both high. ``rd_valid`` never falls without a transfer,
-except by a reset (section 2.2).
+Every beat that enters the datapath leaves it as one readout word. The
+HEAD0 and HEAD1 beats carry the header words, and each data beat gives a
+DATA word holding out[2i] and out[2i+1], or the LAST word for the
+segment's final beat. The word format, the order of the words of a
+segment and the handshake are defined in the interface description,
+section 5.
 
 8 Throughput
 ============
@@ -301,61 +290,28 @@ tail. At the smallest slot size (k = 4) a segment gives 112 samples in
 
 Coefficients and the LO frequency are written into a shadow set. Writing
 1 to ``APPLY`` requests a copy of the whole shadow set into the pending
-set; ``APPLY`` reads 1 until the copy has happened. The copy is made at
-once if the sequencer is not preparing a segment, and otherwise at the
-cycle in which the prepared segment becomes active (its HEAD0 beat). A
-write to a shadow coefficient or to ``LO_FREQ`` while ``APPLY`` reads 1
-ends with an ERROR response and changes nothing.
+set, and ``APPLY`` reads 1 until the copy has happened. The copy is made
+at once if the sequencer is not preparing a segment, and otherwise in the
+cycle in which the prepared segment's HEAD0 beat enters the datapath.
+Shadow writes end with ERROR while a copy is pending, so the set that is
+copied is the one that the host completed.
 
 The sequencer computes a segment's seed from the pending F while it
-prepares the segment, and the pending set becomes the active set of the
-datapath at that segment's HEAD0 beat. A segment is never processed with a
-mix of old and new settings.
+prepares the segment, three or more cycles after it starts, and the
+pending set becomes the active set of the datapath at that segment's
+HEAD0 beat. A segment is never processed with a mix of old and new
+settings.
 
-``SLOT_CFG`` and ``POST_CFG`` can be written only while ``CTRL.ARM`` is 0,
-capture is idle and no slot is occupied (head equals tail). A write at
-another time ends with an ERROR response and changes nothing. A value out
-of range (k outside 4 .. 12, P outside 1 .. S, or a k whose S is below the
-current P) is also an ERROR. Writing 0 to ``APPLY``, or 1 while it reads 1,
-has no effect.
+``SLOT_CFG`` and ``POST_CFG`` can be written only while capture is
+disarmed and idle with every slot free (interface description, section
+6.2). The slot geometry therefore never changes under a stored segment,
+and the sequencer follows the two registers without a copy.
 
 10 Register map
 ===============
 
-All registers are 32 bits wide, at word-aligned byte addresses of the
-12-bit ``ahb_haddr``. Accesses other than 32 bits wide, unaligned
-accesses, writes to read-only registers and accesses to addresses not
-listed end with an ERROR response. Only the listed field bits of a write
-are used. Reset values are in parentheses. Every access takes at least one
-wait state, because it crosses into ``clk_smp``. SEQ transfers are served
-as single transfers, and IDLE and BUSY get a zero-wait OKAY. An access that
-``rst_smp_n`` interrupts ends with ERROR.
-
-======== ============ ==== ==================================================
-Address  Name         Acc  Fields
-======== ============ ==== ==================================================
-0x000    CTRL         RW   [0] ARM (0)
-0x004    STATUS       RO   [0] armed, [1] capture busy (slot open),
-                           [7:2] zero, [15:8] GAPS, [22:16] occupied slots
-                           (head - tail), [29:23] unread segments
-0x008    SLOT_CFG     RW   [3:0] k (4)
-0x00C    POST_CFG     RW   [11:0] P (4)
-0x010    LO_FREQ      RW   shadow F (0)
-0x014    APPLY        RW   [0] write 1 to apply; reads 1 until copied (0)
-0x018    POINTERS     RO   [6:0] head, [14:8] read, [22:16] tail
-0x100+4i COEF_LO[i]   RW   [9:0] shadow h[i] of the low band,
-                           i = 0 .. 2 TAPS - 1 (0)
-0x180+4i COEF_HI[i]   RW   [9:0] shadow h[i] of the high band (0)
-0x200+8s DESC_LO[s]   RO   descriptor bits [31:0] of slot s; the read latches
-                           all 64 bits
-0x204+8s DESC_HI[s]   RO   bits [63:32] latched by the last DESC_LO read
-======== ============ ==== ==================================================
-
-Coefficient reads return the shadow value, sign-extended to 32 bits. A
-DESC_HI read returns the half latched by the last DESC_LO read, whatever
-its index, and zero after ``rst_smp_n`` until the next DESC_LO read. The
-descriptor SRAM is not cleared by reset, so DESC_LO of a free slot returns
-the last descriptor written at that index (unknown after power-up).
+The register map, the access rules and the responses of the AHB-Lite
+slave are defined in the interface description, sections 6 and 7.
 
 11 Unit interfaces
 ==================
@@ -449,6 +405,14 @@ a time, and do not occupy the prefetch buffer. HEAD0 is issued only after
 the warm-up loads and once the first data word of each band is present.
 Read data that returns during ``replay`` is dropped.
 
+Segment starts are pair addresses, so bit 0 of a descriptor's start word
+is always 0. The sequencer keeps the start, the slot mask and its fetch
+pointers as bits 11..1, and the band gives bit 0 of each read address.
+The seed's t1 (section 6.2) is the trigger timestamp with bit 0 cleared
+plus the stamp correction 2W - 2 (S - P), which is even and lies within
+-8190 to 2W. It is kept as bits 13..1, because bit 0 is always 0
+and bits 28..14 repeat bit 13.
+
 The datapath swaps its spare history in, and loads the pending settings as
 active, when a HEAD0 beat enters. The sequencer issues a beat only while
 the FIFO can take every word in flight. During ``replay`` it stops, drops
@@ -458,9 +422,10 @@ its prefetch and prepared segment, and starts again at ``tail`` when
 11.5 Datapath to the FIFO
 -------------------------
 
-``out_valid`` and ``out_word[31:0]`` from ``recombine_sum``, a fixed
-number of cycles after the beat (parameter ``DATAPATH_LATENCY``). A replay
-empties the datapath pipeline.
+``out_valid`` and ``out_word[31:0]`` from ``recombine_sum``, exactly
+``DATAPATH_LATENCY`` cycles after the beat (5 cycles: the tap line, two
+interpolator stages, the mixer products and the output word). A
+replay empties the datapath pipeline.
 
 11.6 output_fifo
 ----------------
