@@ -11,97 +11,231 @@ Alehoof-ACQ Integration Notes
 
 Alehoof-ACQ is the acquisition memory and band recombiner of the
 per-channel acquisition ASIC. It is delivered as one hard block,
-``alehoof_acq``, in IHP SG13G2, 2400 x 1500 um of core with nine SRAM
-macros inside. It takes the two ADC band paths at the west edge, holds up
-to 64 segments around triggers, and sends each one recombined to the host
-bridge at the east edge. Settings and descriptors are reached over
-AHB-Lite at the north edge, and scan uses the south edge. The ports and
-registers are defined in the interface description.
+``alehoof_acq``, in IHP SG13G2, with a die of 2372.64 x 1493.10 um and
+nine SRAM macros inside. It takes the two ADC band paths at the west
+edge, holds up to 64 segments around triggers, and sends each one
+recombined to the host bridge at the east edge. Settings and descriptors
+are reached over AHB-Lite at the north edge, and scan uses the south
+edge. The behaviour at the ports and registers is defined in the
+interface description.
 
-2 Clocks
-========
+The figures in this document come from run 11 (``runs/r11_eco.rst``). In
+that run the block meets setup and hold in both modes at both corners
+(``func`` setup +0.262 ns at the slow corner, ``func`` hold +0.049 ns and
+``shift`` hold +0.007 ns at the fast corner), but it is not signed off:
+the SRAM pin slew and capacitance limits and the RTL comparison are open
+(``signoff/pending``).
 
-The chip must supply the clocks below. The three functional clocks are
-asynchronous to each other, and every clock must run while any reset is
-asserted.
+2 Hand-off views
+================
 
-============ ========= ============================ ============ ==========================
-Clock        Period    Source                       Edge         Setup / hold uncertainty
-============ ========= ============================ ============ ==========================
-``clk_smp``  8.51 ns   ADC deserializer             west, south  0.256 / 0.05 ns
-                                                    end
-``hclk``     10.0 ns   fabric                       north        0.30 / 0.05 ns
-``clk_rd``   8.0 ns    host bridge                  east         0.24 / 0.05 ns
-``scan_clk`` 40.0 ns   test pad                     south        1.2 / 0.05 ns
-============ ========= ============================ ============ ==========================
+``make views`` writes the views below into ``build/alehoof_acq/handoff/``
+from the final routed database (``8_final.odb``, ``8_final.v`` and
+``8_final.gds``). Each corner and mode is written by an OpenROAD session
+of its own, because with both corners loaded the fast model takes the
+slow clock-to-output.
 
-The port budgets of section 5 are taken against each clock at the block's
-pin. The block's own insertion delay is inside the budgets and is
-delivered in the Liberty model.
+================================ ==========================================================
+File                             Contents and how it is made
+================================ ==========================================================
+``alehoof_acq.gds``              final layout with the kit's SRAM and standard-cell
+                                 layouts merged, a copy of ``8_final.gds``
+``alehoof_acq.v``                final netlist with scan chains, hold buffers and
+                                 antenna diodes, a copy of ``8_final.v``
+``alehoof_acq.lef``              abstract (``write_abstract_lef
+                                 -bloat_occupied_layers``): signal pins, supply pins and
+                                 an obstruction over the whole block on Metal1 to
+                                 TopMetal2
+``alehoof_acq_func_slow.lib``    timing models (``write_timing_model``) of mode ``func``
+``alehoof_acq_func_fast.lib``    at the slow corner (1.08 V, 125 C) and the fast corner
+                                 (1.32 V, -40 C)
+``alehoof_acq_shift_slow.lib``   timing models of mode ``shift`` at the same corners
+``alehoof_acq_shift_fast.lib``
+``alehoof_acq_slow.spef``        parasitics extracted with the platform's rules, capacitance
+``alehoof_acq_fast.spef``        scaled by 1.12 (slow) and 0.88 (fast)
+``alehoof_acq_func.sdc``         constraints of each mode as read by the slow session,
+``alehoof_acq_shift.sdc``        written back as plain SDC (``write_sdc``)
+================================ ==========================================================
 
-3 Resets
-========
+The timing models are written with the mode's constraints loaded but
+without the ports' driving cell, which would otherwise count into every
+arc. The driving cell is set again before the SDC is written. The SDC
+can be read with the netlist, the SPEF and the kit's Liberty alone. Read
+so, it gave the flow's own slack in both modes at the slow corner on the
+database of run 11.
 
-Each functional domain has an active-low reset (``rst_smp_n``,
-``hresetn``, ``rst_rd_n``). Each is asserted asynchronously and
-synchronised inside the block, so it can be released at any time. Every
-assertion must last at least 320 ns, with all clocks running. The resets
-can be driven together or alone and in any order. What each does alone,
-and the first transfer after it, is given in the interface description,
-section 3.
+The LEF and the four Liberty files are also committed under ``views/``,
+each headed by a line that names its generator. Sign-off (check
+``rebuilt``) compares them with the files that ``make views`` has just
+built, so a committed view never differs from the layout that it
+describes.
 
-``adc_sync`` clears the 40-bit timestamp counter. The four chips of an
-instrument share one time base only if ``adc_sync`` reaches all four in
-the same ``clk_smp`` cycle, which the board and the chip's ADC path must
-ensure.
+3 Pins
+======
+
+Signal pins lie on the edges below. Positions are in die coordinates, as
+placed in run 11. The pin placer keeps each group within its region of
+the floorplan, so a later run can move a pin within that region.
+
+========== ============================================ ========== =========================
+Edge       Ports                                        Layer      Position (um)
+========== ============================================ ========== =========================
+west       ``clk_smp``, ``rst_smp_n``                   Metal3     y 39.5 and 40.7
+west       ``adc_*`` (68)                               Metal3     y 397.3 to 481.7
+east       ``rd_ready``, ``rd_valid``, ``rd_data``      Metal3     y 367.1 to 408.7
+east       ``clk_rd``, ``rst_rd_n``                     Metal3     y 480.5 and 481.7
+north      ``hclk``, ``hresetn``                        Metal2     x 1755.8 and 1757.3
+north      ``ahb_*`` (86)                               Metal2     x 1817.8 to 1940.2
+south      ``scan_clk``                                 Metal2     x 410.9
+south      ``scan_en``, ``test_mode``, ``scan_in``,     Metal2     x 1179.8 to 1204.3
+           ``scan_out``
+========== ============================================ ========== =========================
+
+The LEF obstructs every routing layer over the whole block, so the chip
+routes no signal across it. The abstract carries no antenna figures (see
+section 11).
 
 4 Supplies and power grid
 =========================
 
 The block has one supply, ``VDD`` (1.2 V nominal, 1.08 to 1.32 V over the
 corners), and one ground, ``VSS``. The SRAM array supply ``VDDARRAY`` is
-joined to ``VDD`` inside the block. Both nets are brought out as
-horizontal TopMetal2 straps across the whole block, which are its supply
-pins. The chip grid must connect to every strap.
+joined to ``VDD`` inside the block. The supply pins are horizontal
+TopMetal2 straps across the whole width of the block, 2.2 um wide, on a
+pitch of 75.6 um for each net: 19 ``VDD`` straps and 20 ``VSS`` straps,
+alternating. Below them the block's grid uses TopMetal1 straps, Metal5
+straps over the SRAMs and Metal1 rails. The LEF also shows the ends of
+the TopMetal1 straps at the north and south edges as pins, which the chip
+need not use.
 
-Signals and the block's own grid use Metal1 to TopMetal1. The chip must
-not route over the block on any layer below TopMetal2, and TopMetal2 over
-the block carries only the block's straps.
+The chip grid must connect to every TopMetal2 strap. The block's static
+drop was measured with every strap fed at its pin shapes, and it rises if
+straps are left unconnected.
 
-The block's static IR drop is held to 3% of the supply on each rail,
-measured from its TopMetal2 pins. This is its share of the chip's budget,
-because the drop of the chip grid up to those pins adds to it. The chip
-must therefore deliver ``VDD`` and ``VSS`` at the block's pins within the
-chip's budget less 3%. The largest steady load is the bank write, one per
-``clk_smp`` cycle at about 9.4 mW (typical corner). The block's total
-power at the workload run is given in ``runs/``.
+The statement of work allows 3% of static drop on each rail, and the
+drops of the chip grid and the block grid add. The block's own share,
+measured in run 11 at the workload run's power (62.71 mW at the typical
+corner), is given below together with what remains for the chip up to
+the block's pins.
 
-5 Pins
-======
+====== ================== ===================== =====================
+Rail   Block drop         Limit                 Left for the chip
+====== ================== ===================== =====================
+VDD    0.169% (2.03 mV)   3% (36 mV at 1.2 V)   2.83% (33.97 mV)
+VSS    0.168% (2.02 mV)   3% (36 mV at 1.2 V)   2.83% (33.98 mV)
+====== ================== ===================== =====================
 
-The pins are placed on the edges and spans below, in core coordinates.
-The block assumes that every input is driven like an ``sg13g2_buf_4`` and
-that every output drives at most 10 fF.
+These drop and power figures are estimates (section 11).
 
-========== ============================================ ============== ======================
-Edge       Ports                                        Span (um)      Budget (func)
-========== ============================================ ============== ======================
-west       ``adc_*``, ``clk_smp``, ``rst_smp_n``        y 0 to 480     inputs valid 0.4 to
-                                                                       3.4 ns after
-                                                                       ``clk_smp``
-east       ``rd_*``, ``clk_rd``, ``rst_rd_n``           y 105 to 480   3.6 ns input and
-                                                                       output delay on
-                                                                       ``clk_rd``
-north      ``ahb_*``, ``hclk``, ``hresetn``             x 1780 to 2400 5.0 ns input and
-                                                                       output delay on
-                                                                       ``hclk``
-south      ``scan_*``, ``test_mode``, ``scan_clk``      x 0 to 1600    25% of the chain
-                                                                       clock's period
-========== ============================================ ============== ======================
+5 Clocks
+========
 
-In the ``shift`` mode every port is timed at 10 ns against ``scan_clk``.
+The chip must supply the four clocks below. The three functional clocks
+are asynchronous to each other. Every functional clock must run while
+any of the resets is asserted.
 
-6 AHB-Lite
+============ ========= =============== ============ ==========================
+Clock        Period    Source          Edge         Setup / hold uncertainty
+============ ========= =============== ============ ==========================
+``clk_smp``  8.51 ns   ADC             west, south  0.256 / 0.05 ns
+                       deserializer    end
+``hclk``     10.0 ns   fabric          north        0.30 / 0.05 ns
+``clk_rd``   8.0 ns    host bridge     east         0.24 / 0.05 ns
+``scan_clk`` 40.0 ns   test pad        south        1.2 / 0.05 ns
+============ ========= =============== ============ ==========================
+
+The port budgets of section 6 count from the mean clock arrival at the
+block's registers, not from the clock pin. The chip's clock tree must
+therefore drive each clock pin of the block earlier than the chip's own
+registers by that arrival, so that the block's registers see the chip's
+edge. The timing models hold the same delays as clock tree paths, and
+chip timing that reads the models accounts for them. The figures of run
+11 are given below: the mean register arrival at each corner from
+sign-off, the spread of the port registers about that mean at the slow
+corner, and the shortest and longest clock path of the slow model (rising
+edge).
+
+============ ======= ======= ======= ============ ================
+Clock        Mean,   Mean,   Mean,   Port         Model min / max,
+             slow    typ     fast    registers    slow
+============ ======= ======= ======= ============ ================
+``clk_smp``  2.397   1.537   1.057   within 0.163 1.122 / 2.649
+``hclk``     0.780   0.492   0.322   within 0.009 0.748 / 0.767
+``clk_rd``   0.812   0.511   0.335   within 0.020 0.773 / 0.809
+``scan_clk`` 2.782   1.752   1.184   within 0.545 1.509 / 3.037
+============ ======= ======= ======= ============ ================
+
+All figures are in ns. The shortest ``clk_smp`` path ends at the SRAM
+clock pins, which are scheduled about 1.0 ns ahead of the registers
+(Alehoof-ACQ Skew Schedule, section 2). ``scan_clk`` reaches all three trees through the clock
+muxes, so its arrival spreads more than any functional clock's.
+
+6 Port budgets
+==============
+
+Every port has a budget in both modes. The budgets in mode ``func`` are
+given below, as delays after the clock edge at the block's mean register
+arrival. An input delay range gives the earliest and the latest change
+of the input, and an output delay the time that the chip needs after the
+output is valid.
+
+=================================== ========== ============== ============== ======
+Ports                               Clock      Input delay    Output delay   Edge
+=================================== ========== ============== ============== ======
+``adc_*``                           clk_smp    0.4 to 3.4 ns                 west
+``rd_ready``                        clk_rd     0 to 3.6 ns                   east
+``rd_data``, ``rd_valid``           clk_rd                    3.6 ns         east
+``ahb_*`` inputs                    hclk       0 to 5.0 ns                   north
+``ahb_hrdata``, ``ahb_hreadyout``,  hclk                      5.0 ns         north
+``ahb_hresp``
+``scan_in[5:0]``, ``scan_out[5:0]`` clk_smp    0 to 2.128 ns  2.128 ns       south
+``scan_in[6]``, ``scan_out[6]``     hclk       0 to 2.5 ns    2.5 ns         south
+``scan_in[7]``, ``scan_out[7]``     clk_rd     0 to 2.0 ns    2.0 ns         south
+``scan_en``, ``test_mode``          all three  as the chain                  south
+                                               of each clock
+=================================== ========== ============== ============== ======
+
+``rd_ready`` reaches the readout output stage without a register, so it
+has the least room inside the block (4.16 ns). The reset inputs are not
+timed to a clock. Their delay to every register is bounded at 8.0 ns.
+In ``func`` sign-off holds ``scan_en`` and ``test_mode`` at 0.
+
+In mode ``shift`` (``test_mode`` and ``scan_en`` held at 1) every port
+except ``scan_clk`` has an input or output delay of 0 to 10 ns against
+``scan_clk``. In both modes the block assumes that every input is driven
+like an ``sg13g2_buf_4`` and that every output drives 10 fF.
+
+7 Resets and test mode
+======================
+
+Each functional domain has an active-low reset (``rst_smp_n``,
+``hresetn``, ``rst_rd_n``). Each is asserted asynchronously and released
+through a two-flop synchroniser inside the block. The chip must keep
+the following rules.
+
+1. Every assertion lasts at least 320 ns, with all three functional
+   clocks running.
+2. The resets can be driven together or alone, and asserted and released
+   in any order.
+3. ``rst_smp_n`` and ``rst_rd_n`` can be released at any time.
+   ``hresetn`` is released on an ``hclk`` edge, as AHB-Lite requires,
+   because the block captures an address phase in the first cycle after
+   the release with a register on the pin.
+4. ``test_mode`` is raised only with the functional clocks stopped low and
+   ``scan_clk`` low. It is lowered only with all three resets asserted and
+   ``scan_clk`` low, and the resets are then released as above. The clock
+   muxes are plain multiplexers, and a switch at another time can give a
+   register a short clock pulse.
+
+What each reset does alone, and the first transfer that each port accepts
+after it, are given in the interface description, section 3.
+
+``adc_sync`` clears the 40-bit timestamp counter. The four chips of an
+instrument share one time base only if ``adc_sync`` reaches all four in
+the same ``clk_smp`` cycle, which the board and the chip's ADC path must
+ensure.
+
+8 AHB-Lite
 ==========
 
 The block decodes the 12-bit ``ahb_haddr``, so it needs a 4 KB window in
@@ -110,54 +244,74 @@ the fabric's address map, selected by ``ahb_hsel``. The registers lie in
 ``ahb_hready`` is the bus's ready from the fabric's response mux, and
 ``ahb_hreadyout`` goes to that mux. The slave serves one access at a time
 and inserts wait states while it crosses into ``clk_smp``. It accepts
-32-bit transfers only, and treats bursts as single transfers.
+32-bit transfers only, and serves bursts as single transfers.
 
-7 Readout
+9 Readout
 =========
 
-The readout port is a 32-bit valid/ready stream on ``clk_rd``. The host
-bridge must sample ``rd_data`` and ``rd_valid`` and drive ``rd_ready``
-within the 3.6 ns budgets. ``rd_ready`` reaches the output stage without a
-register, so its arrival matters more than that of the other ports. With
+The readout port is a 32-bit valid/ready stream on ``clk_rd``. With
 ``rd_ready`` held at 1 the host receives up to one word per ``clk_smp``
 cycle. The host must take each segment from its HEAD0 word and discard a
 segment that ends without a LAST word, which happens only after a reset.
 
-8 Test mode and scan
-====================
+10 Scan
+=======
 
 ``test_mode`` at 1 selects ``scan_clk`` for every register and holds the
-internal resets released. ``scan_en`` at 1 shifts the eight chains. The
-chains are listed below.
+internal resets released. ``scan_en`` at 1 then shifts the eight chains,
+and at 0 the block captures on ``scan_clk``. No chain crosses a clock
+domain of mode ``func``, so in ``shift`` every chain runs on the one
+``scan_clk`` tree. The chains of run 11 are listed below.
 
-========= ============ =================================
-Chain     Clock (func) Ports
-========= ============ =================================
-0 to 5    ``clk_smp``  ``scan_in[5:0]``, ``scan_out[5:0]``
-6         ``hclk``     ``scan_in[6]``, ``scan_out[6]``
-7         ``clk_rd``   ``scan_in[7]``, ``scan_out[7]``
-========= ============ =================================
+========= ============ =================================== ========
+Chain     Clock (func) Ports                               Length
+========= ============ =================================== ========
+0         ``clk_smp``  ``scan_in[0]``, ``scan_out[0]``     818
+1 to 5    ``clk_smp``  ``scan_in[5:1]``, ``scan_out[5:1]`` 819 each
+6         ``hclk``     ``scan_in[6]``, ``scan_out[6]``     108
+7         ``clk_rd``   ``scan_in[7]``, ``scan_out[7]``     65
+========= ============ =================================== ========
 
-The chain lengths are given in the scan report of the final run. The
-SRAM macros are not on the chains, and their BIST ports are tied inactive
-inside the block.
+The chains hold all 5,086 registers of run 11, and a shift simulation
+through every chain passed on its final netlist (``make scan-shift``).
+The chain lengths follow the register count and are given again by the
+scan report of each run. The SRAM macros are not on the chains, and
+their BIST ports are tied inactive inside the block. In ``func`` the chip
+must hold ``test_mode`` and ``scan_en`` at 0.
 
-9 Hand-off views
-================
+11 Limits of the models
+=======================
 
-The Makefile writes the views below from the final routed database, under
-``build/alehoof_acq/views/``. Figures that rest on the SRAM models are those of
-the kit's characterised Liberty files at the slow and fast corners.
+The views rest on the models and methods below, and figures that depend
+on them are estimates to that extent.
 
-============ ================================================================
-View         Contents
-============ ================================================================
-GDS          final layout, with the SRAM macros' layout merged
-LEF          abstract with pins, TopMetal2 supply straps and obstructions
-             up to TopMetal1
-Liberty      timing model of the block, one file per corner (slow 1.08 V
-             125 C, fast 1.32 V -40 C)
-netlist      routed Verilog netlist, scan chains included
-SPEF         extracted parasitics, one file per corner
-SDC          constraints of the ``func`` and ``shift`` modes
-============ ================================================================
+================================ ===============================================================
+Item                             Limit
+================================ ===============================================================
+SRAM timing                      The kit's characterised slow and fast Liberty files. The fast
+                                 SRAM view is characterised at -55 C while the standard cells'
+                                 fast corner is -40 C, and the two are used together.
+RC corners                       The kit's extraction rules are nominal only. The slow and fast
+                                 SPEF are the nominal extraction with capacitance scaled by 1.12
+                                 and 0.88.
+timing models                    Port arcs and clock tree paths of the routed block in one mode.
+                                 Paths inside the block and the crossings between its clocks are
+                                 not in them. They hold only for the case analysis of their mode.
+SDC                              Port delays name a register clock pin inside the block as
+                                 reference pin, so the SDC applies to the netlist and not to the
+                                 timing models.
+power and IR drop                Typical corner only (1.2 V, 25 C), with activity from a
+                                 simulation without cell delays, so glitch power is left out.
+                                 The SRAMs enter the drop analysis through their LEF supply pins
+                                 and their typical Liberty power, so the drop inside a macro is
+                                 not counted. Both figures are estimates.
+abstract LEF                     No antenna figures. Nets that cross the block's edge can break
+                                 the antenna rule in the chip's GDS while the chip's own antenna
+                                 check passes. The chip should place an ``sg13g2_antennanp``
+                                 diode beside each gate that a block output drives and beside
+                                 each block input.
+clock figures                    From run 11's database. The SRAM clock pins of banks 0, 1, 4 and
+                                 5 and of the descriptor miss their scheduled offset by 38 to
+                                 100 ps (Alehoof-ACQ Skew Schedule, section 2), and the
+                                 models include them as built.
+================================ ===============================================================
