@@ -21,8 +21,10 @@ of the specification unless the row says open.
 2 Findings
 ==========
 
-Each finding is listed below with the run or script that covers it. Bench
-runs are named by their plusargs (``test=NAME``).
+Each finding is listed below with the bench run, check or flow run that
+covers it. Bench runs are named by their plusargs (``test=NAME``), flow
+runs by their number in ``runs/runs.rst``, and figures are those of
+run 11.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +44,7 @@ runs are named by their plusargs (``test=NAME``).
      - A second history is loaded during the previous segment's tail and
        swapped in at segment start. Prefetch holds three words per band
        (four above ``TAPS`` 9).
-     - ``test=workload`` (``out_rate_busy``), ``test=idle``
+     - ``test=workload`` (``out_rate_busy`` 1.9216), ``test=idle``
    * - R2
      - An LO write between the seed computation and the segment start
        gives a constant phase error over the segment. A coefficient update
@@ -68,15 +70,15 @@ runs are named by their plusargs (``test=NAME``).
      - medium
      - A ``DESC_LO`` read latches all 64 bits, and ``DESC_HI`` returns the
        latched half.
-     - ``test=full``
+     - ``test=full``, ``test=handover``
    * - R5
      - A registered ``rd_ready`` makes the output stage send a word twice
        or only every second ``clk_rd`` cycle, halving the readout rate.
      - medium
      - ``rd_ready`` drives the load enable and the read pointer directly,
        within 4.16 ns.
-     - ``test=workload``, ``test=ready``, port budget in
-       ``signoff run --early``
+     - ``test=workload``, ``test=ready``, ``make early`` in CI, sign-off
+       ``slack`` in run 11
    * - L1
      - ``rst_smp_n`` alone moves the write pointer from Gray 00111 to
        00000. The read side can sample a mixed value, see 27 or 2 words and
@@ -117,7 +119,8 @@ runs are named by their plusargs (``test=NAME``).
      - Every port has a budget in every mode: scan ports at 25% of the
        chain clock's period in ``func``, every port at 10 ns on
        ``scan_clk`` in ``shift``.
-     - ``signoff run --early`` in CI, full ``signoff run``
+     - ``make early`` in CI, sign-off ``sdc`` and ``constrained`` in run
+       11
    * - B1
      - Regions were 784 um wide against 784.48 um macros. The west column
        overlapped the spine, the descriptor ended 0.48 um outside the core
@@ -125,7 +128,7 @@ runs are named by their plusargs (``test=NAME``).
      - medium
      - Coordinates follow the LEF sizes, the descriptor is anchored at
        x = 1615.52 um, and pin edges keep a 40 um halo.
-     - ``make check-floorplan``, ``signoff run`` (macros)
+     - ``make check-floorplan`` in CI, sign-off ``macros`` in run 11
    * - B2
      - The recombiner region (1200 x 480 um) held about 0.365 mm2 of cells,
        63% at synthesis and 73 to 76% after the clock tree and repair,
@@ -134,7 +137,8 @@ runs are named by their plusargs (``test=NAME``).
      - The recombiner runs to x = 2000 um (0.73 mm2, about 50%), the AHB
        region shrinks to 620 x 300 um, and the control registers get their
        own region.
-     - placement density map and global-route overflow in ``runs/``
+     - ``make check-floorplan`` in CI, global-route overflow 0 in runs 6
+       and 9
    * - B3
      - With the macro offset 150 ps short, a broadcast register 0.3 ns
        early and 5% derate on the divergent clock paths, macro input hold
@@ -143,7 +147,9 @@ runs are named by their plusargs (``test=NAME``).
      - Broadcast registers within 0.1 ns of the mean arrival. Delay cells
        on the nearest macro inputs are budgeted at 2% of cell area, within
        the 8%.
-     - hold slack at both corners, skew script, hold-buffer script
+     - sign-off ``slack`` in run 11 (``func`` hold +0.049 ns at the fast
+       corner), ``make clock-report`` in run 11 (broadcast registers within
+       0.086 ns, hold and delay cells 1.04%)
    * - S1
      - The shared FIFO reset changes signals at random times in a domain
        that still runs. ``rst_smp_n`` alone can fall just before a
@@ -192,8 +198,9 @@ runs are named by their plusargs (``test=NAME``).
        sequencer and the idle rate falls below 2.0.
      - medium
      - ``DATAPATH_LATENCY`` at most 8 cycles (implementation plan, section
-       6.3). Open until the datapath's latency is known.
-     - ``test=idle`` (``out_rate_idle``), ``test=workload``
+       6.3). The datapath takes 5. The read pointer's decode register adds
+       one cycle to the round trip, which still fits the 16 entries.
+     - ``test=idle`` (``out_rate_idle`` 2.0016), ``test=workload``
    * - D2
      - A 40 um halo on both pin edges of a 100 um channel leaves a 20 um
        strip for about 10,000 um2 of read data registers, steering and
@@ -203,17 +210,20 @@ runs are named by their plusargs (``test=NAME``).
        rows) or the channels are widened. In run 9 some read data
        registers were placed beyond their channel, and 30 SRAM outputs
        broke their 64 fF limit. The eco stage buffers such pins until
-       the placement keeps the registers in their channel.
-     - ``make check-floorplan``, placement density map, sign-off
-       ``electrical``
+       the placement keeps the registers in their channel. Run 11 still
+       has 7 SRAM outputs over 64 fF and 11 SRAM inputs over their slew
+       limit.
+     - ``make check-floorplan`` in CI, sign-off ``electrical`` in runs 9
+       and 11 (open)
    * - D3
      - An ``adc_sync`` pulse inside an open slot breaks the timestamp
        sequence of the stored pairs, so the first-pair timestamp derived
        from T, and with it the seed, no longer matches the samples.
      - medium
-     - Open. ``adc_sync`` should restart the open slot as a gap does, or
-       be forbidden while armed.
-     - open (``test=gaps`` once the rule is stated)
+     - ``adc_sync`` while a slot is open restarts the slot and counts as
+       a gap (Functional Description, section 4.4).
+     - Not covered. No bench run drives ``adc_sync`` while a slot is open
+       (testbench README, section 7).
    * - D4
      - A LAST word is accepted a few cycles before ``rst_rd_n`` asserts.
        If the reset clears the read side's acceptance toggle, the write
@@ -234,7 +244,7 @@ runs are named by their plusargs (``test=NAME``).
        ``hresetn`` (AHB-Lite requires 1) and ``rd_data`` while a word
        waits.
      - low
-     - Stated in the interface description, sections 5 to 7.
+     - Stated in the interface description, sections 3 and 5 to 7.
      - ``test=config``, ``test=full``, ``test=reset_alone``
    * - D6
      - The descriptor SRAM is not cleared by reset, so a ``DESC_LO`` read of
