@@ -2,22 +2,11 @@
 # bank_channels.tcl    Planned cells in the bank channels
 # ============================================================
 
-# Sourced by place.tcl ahead of global placement. The two banks of a
-# pair face each other across a channel, and the pin-edge halos leave a
-# strip of rows in its middle. The cells that load or drive the banks'
-# data pins go into that strip, each at the x of its pin:
-#
-#   - the read data registers (bank_word), one for each A_DOUT pin, two
-#     rows next to their own bank, so that A_DOUT sees a short net;
-#   - one write data buffer for each bit and pair, in the middle row,
-#     driving the A_DIN pins of both banks, so that the write data
-#     broadcast reaches each pair on one buffered net and the pin sees a
-#     short one.
-#
-# The cells are fixed through global placement and scan stitching, and
-# set free before repair and legalisation, which keep them where they
-# are unless a cell is resized. Everything is found from the bank
-# instances and their pins, so no name of a register is written here.
+# The channel strip between two facing banks is too small to leave to
+# the placer, which took the read data registers out to the read logic
+# and left long A_DOUT nets. The cells at the data pins are placed here
+# at their pins' x, fixed through global placement and scan stitching,
+# and freed before repair and legalisation.
 
 set db           [ord::get_db]
 set bank_master  RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -68,9 +57,7 @@ proc strip_rows {y_low y_high x_low x_high} {
     return [lsort -real -unique $found]
 }
 
-# Places cells along one row in the order of their wanted x, each as near
-# to its x as the cells before it allow, within x_low .. x_high. Cells are
-# given as {inst wanted_x} pairs.
+# Cells as {inst wanted_x}, packed left to right near their x
 proc place_row {cells y x_low x_high} {
     set site   0.48
     set cells  [lsort -real -index 1 $cells]
@@ -83,7 +70,6 @@ proc place_row {cells y x_low x_high} {
         lappend placed [list $inst $x $width]
         set next [expr {$x + $width}]
     }
-    # Cells pushed past the end are pushed back from it.
     set limit $x_high
     for {set i [expr {[llength $placed] - 1}]} {$i >= 0} {incr i -1} {
         lassign [lindex $placed $i] inst x width
@@ -125,7 +111,7 @@ if {[llength $banks] != 8} {
     error "bank_channels: expected 8 banks, found [llength $banks]"
 }
 
-# A pair is an MX bank whose pin edge faces an R0 bank's across a channel.
+# Facing MX and R0 banks
 set pairs {}
 foreach lower $banks {
     if {[$lower getOrient] ne "MX"} continue
@@ -147,7 +133,6 @@ if {[llength $pairs] != 4} {
     error "bank_channels: expected 4 bank pairs, found [llength $pairs]"
 }
 
-# The load of an A_DOUT pin: the one register that its net drives
 proc read_register {bank bit} {
     set net [[$bank findITerm "A_DOUT\[$bit\]"] getNet]
     set loads {}
@@ -172,7 +157,7 @@ foreach pair $pairs {
     if {[llength $rows] < 5} {
         error "bank_channels: the channel of [$lower getName] has [llength $rows] free rows, 5 are needed"
     }
-    # Two rows next to each bank, the middle one for the write buffers
+    # Two rows for each bank's registers, the middle one for buffers and ties
     set middle [lindex $rows [expr {[llength $rows] / 2}]]
     set row_of [dict create \
         [$lower getName] [list [lindex $rows 0] [lindex $rows 1]] \
@@ -208,10 +193,9 @@ foreach pair $pairs {
         lappend buffers [list $inst [pin_x $lower $pin]]
     }
 
-    # Tie-offs: the macros' constant pins (A_BM, A_DLY, the BIST port) each
-    # come with a tie cell of their own, over 400 to a channel, which would
-    # not fit the strip beside the registers. Up to eight pins of one value
-    # share a tie cell, the fanout limit of the library.
+    # Every constant macro pin came with a tie cell of its own, over 400 to
+    # a channel, which overflowed the strip. Up to eight pins of one value
+    # (the library's fanout limit) now share one.
     set tie_pins [dict create]
     foreach bank [list $lower $upper] {
         foreach iterm [$bank getITerms] {
@@ -268,7 +252,6 @@ puts $file [format "%d cells fixed in the bank channels" [llength $::bank_channe
 close $file
 puts [join $report \n]
 
-# Called by place.tcl once chains are stitched
 proc release_bank_channel_cells {} {
     foreach inst $::bank_channel_cells {
         $inst setPlacementStatus PLACED

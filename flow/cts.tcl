@@ -242,6 +242,40 @@ move_loads $smp_root $register_net [list $mux [$block findInst clk_smp_root]]
 puts [format "cts: clk_smp trunk to %.0f %.0f um, %d sinks" $centre_x $centre_y [llength $sinks]]
 
 # ------------------------------------------------------------
+# Stray gated registers
+# ------------------------------------------------------------
+
+# A gated register placed far from the rest of its gate's registers
+# hangs on a long repeated leg of the gate's tree and arrives late (in
+# run 13 the top byte of the high band's spare history sat 880 um away,
+# 0.52 ns after the mean). Such registers join the others before the
+# tree is built, and repair after the tree buffers their data nets.
+set stray_limit 500.0
+set strays      0
+foreach gate [$block getInsts] {
+    if {![string match *gcp* [[$gate getMaster] getName]]} continue
+    set registers {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+            lappend registers [$iterm getInst]
+        }
+    }
+    if {[llength $registers] < 8} continue
+    set xs [lmap register $registers {lindex [$register getLocation] 0}]
+    set ys [lmap register $registers {lindex [$register getLocation] 1}]
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    foreach register $registers {
+        lassign [$register getLocation] x y
+        if {abs($x - $centre_x) + abs($y - $centre_y) > [dbu $stray_limit]} {
+            $register setLocation $centre_x $centre_y
+            incr strays
+        }
+    }
+}
+puts "cts: $strays gated registers moved to their gate's registers"
+
+# ------------------------------------------------------------
 # Register trees
 # ------------------------------------------------------------
 

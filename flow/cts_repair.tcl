@@ -248,7 +248,8 @@ proc clock_nets {} {
     return $found
 }
 
-set done {}
+set done  {}
+set moves {}
 for {set round 0} {$round < 3} {incr round} {
     set times [register_arrivals]
     set all   [mean [dict values $times]]
@@ -293,12 +294,33 @@ for {set round 0} {$round < 3} {incr round} {
             continue
         }
         set pin [sta_pin $clock]
+        dict set moves $name [list [[$clock getNet] getName] $offset]
         disconnect_pin [get_nets [[$clock getNet] getName]] $pin
         connect_pin [get_nets [$best getName]] $pin
         puts [format "cts_repair: %s %+.3f ns from the mean, moved to %s" $name $offset [$best getName]]
         incr moved
     }
     if {!$moved} break
+    estimate_parasitics -placement
+}
+
+# A move that left its register further from the mean is undone. Several
+# registers moved onto one leaf can slow it beyond where they came from.
+set times  [register_arrivals]
+set all    [mean [dict values $times]]
+set undone 0
+dict for {name entry} $moves {
+    lassign $entry net offset
+    set now [expr {[dict get $times $name] - $all}]
+    if {abs($now) <= abs($offset)} continue
+    set clock [[$block findInst $name] findITerm CLK]
+    set pin   [sta_pin $clock]
+    disconnect_pin [get_nets [[$clock getNet] getName]] $pin
+    connect_pin [get_nets $net] $pin
+    puts [format "cts_repair: %s %+.3f ns from the mean after its move, moved back" $name $now]
+    incr undone
+}
+if {$undone} {
     estimate_parasitics -placement
 }
 
