@@ -212,15 +212,22 @@ $(OUT)/5_cts.odb: $(STAMPS)/cts.sum
 	cat $(REPORTS)/cts.txt
 
 # The routed database is measured with CLOCK_DB and CLOCK_SPEF given on
-# the command line.
-CLOCK_DB   ?= $(OUT)/5_cts.odb
-CLOCK_SPEF ?=
+# the command line. With CLOCK_SPEF_FAST as well, the fast-corner
+# arrivals are reported beside them, unjudged, since the limits hold at
+# the slow corner.
+CLOCK_DB        ?= $(OUT)/5_cts.odb
+CLOCK_SPEF      ?=
+CLOCK_SPEF_FAST ?=
 
 clock-report: $(CLOCK_DB)
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
 	    $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(REPORTS)/clock_report.txt
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_NAME=scan_clk SDC_FILES=$(SHIFT_SDC) \
 	    $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(REPORTS)/clock_report_shift.txt
+	if [ -n "$(CLOCK_SPEF_FAST)" ]; then \
+	    CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF_FAST) CLOCK_CORNER=fast CLOCK_JUDGED=0 \
+	        $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(REPORTS)/clock_report_fast.txt; \
+	fi
 
 # A copy of the tree with one bank clock pin on a register's clock net
 # must fail the report.
@@ -402,7 +409,8 @@ signoff: $(OUT)/8_final.gds views
 
 own-checks: $(OUT)/8_final.odb
 	status=0; \
-	$(MAKE) clock-report CLOCK_DB=$(OUT)/8_final.odb CLOCK_SPEF=$(HANDOFF)/$(DESIGN)_slow.spef || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(OUT)/8_final.odb CLOCK_SPEF=$(HANDOFF)/$(DESIGN)_slow.spef \
+	    CLOCK_SPEF_FAST=$(HANDOFF)/$(DESIGN)_fast.spef || status=1; \
 	$(MAKE) clock-report-bad CLOCK_DB=$(OUT)/8_final.odb || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(OUT)/8_final.odb || status=1; \
 	$(MAKE) scan-shift-bad SCAN_DB=$(OUT)/8_final.odb || status=1; \

@@ -22,6 +22,8 @@ if {[catch {
 # ------------------------------------------------------------
 
 set clock           [target CLOCK_NAME clk_smp]
+set corner          [target CLOCK_CORNER slow]
+set judged          [target CLOCK_JUDGED 1]
 set max_insertion   [target CLOCK_MAX_INSERTION_NS 2.7]
 set max_spread      [target CLOCK_MAX_SPREAD_NS    0.6]
 set macro_offset    [target CLOCK_MACRO_OFFSET_NS  -1.0]
@@ -41,7 +43,7 @@ foreach file $sdc_files {
 source $platform/setRC.tcl
 
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-    read_spef -corner slow $::env(CLOCK_SPEF)
+    read_spef -corner $corner $::env(CLOCK_SPEF)
     set source "SPEF $::env(CLOCK_SPEF)"
 } else {
     # Same clock-wire model as the tree stage
@@ -55,14 +57,14 @@ set dbu   [$block getDbUnitsPerMicron]
 
 puts "database    $::env(CLOCK_DB)"
 puts "parasitics  $source"
-puts "corner      slow, $clock rising edge, mean of early and late arrival"
+puts "corner      $corner, $clock rising edge, mean of early and late arrival"
 
 # ------------------------------------------------------------
 # Arrivals
 # ------------------------------------------------------------
 
 proc arrival {pin} {
-    set pattern "^\\S+ slow \\S+ $::clock \\^ \\(clock prop\\)"
+    set pattern "^\\S+ $::corner \\S+ $::clock \\^ \\(clock prop\\)"
     set vertex [lindex [$pin vertices] 0]
     set times  {}
     foreach side {min max} {
@@ -130,7 +132,12 @@ proc count {label value} {
     puts [format "%-36s %10d" $label $value]
 }
 
+# The limits hold at the slow corner. Another corner is reported unjudged.
 proc row {label value limit ok} {
+    if {!$::judged} {
+        puts [format "%-36s %10.3f %10s  %s" $label $value $limit "not judged"]
+        return
+    }
     puts [format "%-36s %10.3f %10s  %s" $label $value $limit [expr {$ok ? "pass" : "FAIL"}]]
     if {!$ok} {
         fail "$label: [format %.3f $value] against $limit"
@@ -194,8 +201,9 @@ dict for {name time} $macros {
     set offset [expr {$time - $mean}]
     set error  [expr {$offset - $macro_offset}]
     set ok     [expr {abs($error) <= $macro_tolerance}]
-    puts [format "%-44s %9.3f %9.3f %+9.3f  %s" $name $time $offset $error [expr {$ok ? "pass" : "FAIL"}]]
-    if {!$ok} {
+    set result [expr {!$judged ? "not judged" : $ok ? "pass" : "FAIL"}]
+    puts [format "%-44s %9.3f %9.3f %+9.3f  %s" $name $time $offset $error $result]
+    if {$judged && !$ok} {
         fail "$name/A_CLK offset [format %.3f $offset] ns, target $macro_offset +- $macro_tolerance ns"
     }
 }
@@ -247,6 +255,33 @@ puts ""
 count "broadcast registers" [llength $broadcast]
 row "broadcast offset from mean, max, ns" $worst "<= $broadcast_tol" [expr {$worst <= $broadcast_tol}]
 puts [format "    %+.3f to %+.3f ns" $low $high]
+
+# ------------------------------------------------------------
+# One-cycle loops
+# ------------------------------------------------------------
+
+# Registers that feed themselves in one cycle take no offset.
+puts ""
+puts [format "%-36s %8s %9s %9s" "one-cycle loop" "count" "earliest" "latest"]
+foreach {label patterns} {
+    "bank arbiter grant state" {u_bank_array.g_bank*.u_sram.read_en* u_bank_array.g_bank*.u_sram.write_en* u_read_sequencer.last_band*}
+    "NCO phase accumulator"    {u_nco_mixer.phase_*}
+} {
+    set offsets {}
+    dict for {name time} $registers {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend offsets [expr {$time - $mean}]
+                break
+            }
+        }
+    }
+    if {![llength $offsets]} {
+        error "no register of the $label"
+    }
+    puts [format "%-36s %8d %+9.3f %+9.3f" $label [llength $offsets] \
+        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
 
 # ------------------------------------------------------------
 # Hold buffers and delay cells
