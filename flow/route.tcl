@@ -56,6 +56,29 @@ set_global_routing_layer_adjustment Metal3             0.50
 set_global_routing_layer_adjustment Metal4             0.15
 set_global_routing_layer_adjustment Metal5-TopMetal1   0.0
 
+# The SRAMs' abstracts leave gaps on Metal2 to Metal4 between their own
+# shapes, which global routing counts as room. Nets from the east
+# channels to the south band were routed through them over bank 4 and
+# ended in over 400 shorts and spacing faults against the macros' Metal4
+# supply pins (run 13). Signals cross the macros on Metal5 and TopMetal1
+# only, and a 2 um strip at the pin edge stays open for pin access.
+set tech [[ord::get_db] getTech]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box    [$inst getBBox]
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    set y1     [$box yMin]
+    set y2     [$box yMax]
+    if {[$inst getOrient] eq "MX"} {
+        set y2 [expr {$y2 - $margin}]
+    } else {
+        set y1 [expr {$y1 + $margin}]
+    }
+    foreach layer {Metal2 Metal3 Metal4} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $y1 [$box xMax] $y2
+    }
+}
+
 # ------------------------------------------------------------
 # Antenna diodes at the SRAM pins
 # ------------------------------------------------------------
