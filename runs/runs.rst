@@ -26,4 +26,6 @@ ID  Date       Stage       WNS ns  TNS ns  Hold ns  Overflow DRC   Area um2    R
 9   2026-12-24 sign-off    +0.250  0.000   -0.225   0        0     737673      r09_signoff.rst
 10  2026-12-24 synthesis   \-      \-      \-       \-       \-    \-          r10_rtl_check.rst
 11  2026-12-24 sign-off    +0.262  0.000   +0.007   0        0     740954      r11_eco.rst
+12  2026-12-24 placement   +0.220  0.000   -0.620   0        \-    656784      r12_channels.rst
+13  2026-12-24 clock tree  +0.285  0.000   +0.050   0        \-    714630      r13_channel_route.rst
 === ========== =========== ======= ======= ======== ======== ===== =========== ==================
