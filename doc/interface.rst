@@ -113,10 +113,10 @@ of every reset input is 320 ns, which is 32 ``hclk``, 37 ``clk_smp`` and
 40 ``clk_rd`` cycles. It covers the two-flop release, the three-flop
 pointer synchronisers of the output FIFO, the four synchroniser passes of
 the AHB bridge handshake and the flush of the datapath pipeline. The
-resets may be asserted and released in any order and in any cycle, with
-one exception: ``hresetn`` must be released on an ``hclk`` edge, as
-AHB-Lite requires, because the address-phase register of section 3.4
-takes the pin without a synchroniser.
+resets may be asserted and released in any order and in any cycle,
+except that ``hresetn`` must be released on an ``hclk`` edge, as AHB-Lite
+requires. The address-phase register of section 3.4 takes that pin
+without a synchroniser.
 
 3.3 One reset alone
 -------------------
