@@ -222,8 +222,10 @@ run 11.
      - medium
      - ``adc_sync`` while a slot is open restarts the slot and counts as
        a gap (Functional Description, section 4.4).
-     - Not covered. No bench run drives ``adc_sync`` while a slot is open
-       (testbench README, section 7).
+     - ``test=gaps`` (its ``adc_sync`` cases, also run alone as
+       ``test=sync_in_slot``). It fails on one case: an ``adc_sync`` on the
+       first beat of a slot taken at a close is not counted in
+       ``STATUS.GAPS`` (testbench README, section 6).
    * - D4
      - A LAST word is accepted a few cycles before ``rst_rd_n`` asserts.
        If the reset clears the read side's acceptance toggle, the write

@@ -164,7 +164,7 @@
     for (int i = first; i < stop; i++) begin
       if (segs[i].restart_lo != segs[i].restart_hi)
         continue;
-      trigger_pair = align_down(segs[i].stamp + epoch_base);
+      trigger_pair = align_down(segs[i].trigger_cyc);
       position     = int'(((trigger_pair - segs[i].restart_lo) / 2) % longint'(segs[i].pairs));
       start_pair   = (position + segs[i].post) % segs[i].pairs;
       counts[start_pair % 4]++;
@@ -455,6 +455,157 @@
     wait_segments(done + 1, 3000);
     check_gaps();
     drain(3000);
+
+    // STATUS.GAPS is saturated, so the adc_sync cases start from rst_smp_n
+    smp_reset_cycle(RESET_MIN_NS);
+    sync_cases();
+  endtask
+
+  // ----------------------------------------------------------
+  // sync_in_slot
+  // ----------------------------------------------------------
+
+  // Reads STATUS.GAPS and then follows the design's count, so that each
+  // case is judged by its own increment.
+  task automatic check_gaps_step(input string where);
+    bit [31:0] status;
+    read_value(ADDR_STATUS, status);
+    if (int'(status[15:8]) != model_gaps) begin
+      fail($sformatf("STATUS.GAPS is %0d after %s (last adc_sync sampled at %0.3f ns), %0d expected",
+                     status[15:8], where, sync_edge_time, model_gaps));
+      model_gaps = int'(status[15:8]);
+    end
+  endtask
+
+  task automatic check_last_descriptor(input string where);
+    int        ordinal;
+    bit [11:0] addr;
+    bit [31:0] low;
+    bit [31:0] high;
+    ordinal = segs.size() - 1;
+    addr    = ADDR_DESC + 12'(8 * segs[ordinal].index);
+    read_value(addr, low);
+    read_value(addr + 12'd4, high);
+    check_descriptor(segs[ordinal], low, high, where);
+  endtask
+
+  // adc_sync pulses while a slot is open, at k = 5 and P = 6 (10 pre-trigger
+  // pairs). Each one starts a new time base and restarts the slot, so a
+  // trigger that the old fill would have accepted is ignored and the
+  // segment that follows is placed from the new time base alone.
+  task automatic sync_cases();
+    int     pairs;
+    int     post;
+    int     done;
+    longint fill;
+    longint span;
+    longint base;
+    longint sync;
+
+    ready_mode = READY_HIGH;
+    start_capture(5, 6, 200);
+    pairs = 16;
+    post  = 6;
+    fill  = 2 * longint'(pairs - post);
+    span  = 2 * longint'(post);
+    smp_wait(60);
+    done = segments_done;
+
+    // even beat of the full pre-trigger part
+    base = align_up(cyc_now + 10);
+    sync = base + 6;
+    sync_at[sync] = 1;
+    model_gaps++;
+    trigger_at[sync + fill - 2] = 1;
+    trigger_at[sync + fill + 1] = 1;
+    wait_cycle(sync + fill + span + 40);
+    wait_segments(done + 1, 3000);
+    check_gaps_step("an adc_sync in the pre-trigger part");
+    check_last_descriptor("segment after an adc_sync in the pre-trigger part");
+
+    // odd beat: the pair it cuts carries a trigger, which is ignored
+    base = align_up(cyc_now + 10);
+    sync = base + 5;
+    sync_at[sync] = 1;
+    model_gaps++;
+    trigger_at[base + 4] = 1;
+    trigger_at[sync + fill] = 1;
+    wait_cycle(sync + fill + span + 40);
+    wait_segments(done + 2, 3000);
+    check_gaps_step("an adc_sync on an odd beat");
+    check_last_descriptor("segment after an adc_sync on an odd beat");
+
+    // post-trigger part: the segment is abandoned
+    base = align_up(cyc_now + 10);
+    sync = base + 6;
+    trigger_at[base] = 1;
+    sync_at[sync] = 1;
+    model_gaps++;
+    trigger_at[sync + fill - 1] = 1;
+    trigger_at[sync + fill + 2] = 1;
+    wait_cycle(sync + fill + span + 40);
+    wait_segments(done + 3, 3000);
+    check_gaps_step("an adc_sync in the post-trigger part");
+
+    // odd beat of the last post-trigger pair, in the cycle that would close
+    base = align_up(cyc_now + 10);
+    sync = base + span - 1;
+    trigger_at[base + 1] = 1;
+    sync_at[sync] = 1;
+    model_gaps++;
+    trigger_at[sync + fill + 1] = 1;
+    wait_cycle(sync + fill + span + 40);
+    wait_segments(done + 4, 3000);
+    check_gaps_step("an adc_sync on the closing beat");
+
+    // two on consecutive beats, with a trigger on the second
+    base = align_up(cyc_now + 10);
+    sync = base + 3;
+    sync_at[sync - 1] = 1;
+    sync_at[sync]     = 1;
+    model_gaps += 2;
+    trigger_at[sync] = 1;
+    trigger_at[sync + fill] = 1;
+    wait_cycle(sync + fill + span + 40);
+    wait_segments(done + 5, 3000);
+    check_gaps_step("two adc_sync beats in a row");
+
+    // odd beat of pair 0 of the slot taken at a close
+    base = align_up(cyc_now + 10);
+    sync = base + span + 1;
+    trigger_at[base] = 1;
+    sync_at[sync] = 1;
+    model_gaps++;
+    trigger_at[sync + fill - 1] = 1;
+    trigger_at[sync + fill] = 1;
+    wait_cycle(sync + fill + span + 40);
+    wait_segments(done + 7, 3000);
+    check_gaps_step("an adc_sync on the second beat of a new slot");
+    check_last_descriptor("segment after an adc_sync on the second beat of a new slot");
+
+    // first beat of the slot taken at a close, which is pair 0 of that slot
+    base = align_up(cyc_now + 10);
+    sync = base + span;
+    trigger_at[base] = 1;
+    sync_at[sync] = 1;
+    model_gaps++;
+    trigger_at[sync + fill - 2] = 1;
+    trigger_at[sync + fill] = 1;
+    wait_cycle(sync + fill + span + 40);
+    wait_segments(done + 9, 3000);
+    check_gaps_step("an adc_sync on the first beat of a new slot");
+    check_last_descriptor("segment after an adc_sync on the first beat of a new slot");
+
+    // disarmed: a new time base, and no gap
+    drain(3000);
+    sync_request = 1;
+    smp_wait(4);
+    check_gaps_step("an adc_sync while disarmed");
+  endtask
+
+  task automatic run_sync_in_slot();
+    bring_up();
+    sync_cases();
   endtask
 
   // ----------------------------------------------------------
@@ -1139,18 +1290,19 @@
 
   task automatic run_test();
     case (test_name)
-      "smoke":       run_smoke();
-      "workload":    run_workload();
-      "idle":        run_idle();
-      "boundaries":  run_boundaries();
-      "gaps":        run_gaps();
-      "full":        run_full();
-      "config":      run_config();
-      "apply":       run_apply();
-      "ready":       run_ready();
-      "reset_alone": run_reset_alone();
-      "reset_sweep": run_reset_sweep();
-      "handover":    run_handover();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "smoke":        run_smoke();
+      "workload":     run_workload();
+      "idle":         run_idle();
+      "boundaries":   run_boundaries();
+      "gaps":         run_gaps();
+      "sync_in_slot": run_sync_in_slot();
+      "full":         run_full();
+      "config":       run_config();
+      "apply":        run_apply();
+      "ready":        run_ready();
+      "reset_alone":  run_reset_alone();
+      "reset_sweep":  run_reset_sweep();
+      "handover":     run_handover();
+      default:        fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -248,7 +248,8 @@ module alehoof_acq_tb;
   // ==========================================================
 
   // The beat of cycle c is driven after clk_smp edge c - 1 and sampled at
-  // edge c. Its timestamp is c - epoch_base.
+  // edge c. Its timestamp counts from the last adc_sync beat at or before c,
+  // which is epoch_base for every beat since the latest one.
   longint    cyc_now;
   longint    epoch_base;
   bit        stamp_known;
@@ -266,6 +267,10 @@ module alehoof_acq_tb;
   int        data_mode;
   int unsigned data_seed;
   bit        sync_request;
+  bit        sync_at    [longint];
+  bit        sync_seen  [longint];
+  longint    sync_cycles [$];
+  real       sync_edge_time;
   bit        gap_lo     [longint];
   bit        gap_hi     [longint];
   bit        trigger_at [longint];
@@ -308,11 +313,14 @@ module alehoof_acq_tb;
     bit [31:0] value_hi;
     int        slot;
 
-    sync         = sync_request;
+    sync         = sync_request || sync_at.exists(cycle);
     sync_request = 0;
+    sync_at.delete(cycle);
     if (sync) begin
       epoch_base  = cycle;
       stamp_known = 1;
+      sync_cycles.push_back(cycle);
+      sync_seen[cycle] = 1;
     end
 
     valid_lo = adc_enable && !gap_lo.exists(cycle);
@@ -357,6 +365,8 @@ module alehoof_acq_tb;
     forever begin
       @(posedge smp_clock);
       cyc_now++;
+      if (sync_on(cyc_now))
+        sync_edge_time = $realtime;
       #1;
       drive_beat(cyc_now + 1);
     end
@@ -384,8 +394,25 @@ module alehoof_acq_tb;
     return flags[2];
   endfunction
 
+  // Time base of a beat: the last adc_sync at or before it
+  function automatic longint epoch_of(longint cycle);
+    for (int i = sync_cycles.size() - 1; i >= 0; i--)
+      if (sync_cycles[i] <= cycle)
+        return sync_cycles[i];
+    return epoch_base;
+  endfunction
+
+  function automatic bit sync_on(longint cycle);
+    return sync_seen.exists(cycle);
+  endfunction
+
   function automatic bit is_even(longint cycle);
-    return ((cycle - epoch_base) & 1) == 0;
+    return ((cycle - epoch_of(cycle)) & 1) == 0;
+  endfunction
+
+  // An adc_sync on the odd beat of a pair starts the next pair there.
+  function automatic longint next_pair(longint even_cycle);
+    return sync_on(even_cycle + 1) ? even_cycle + 1 : even_cycle + 2;
   endfunction
 
   function automatic longint align_down(longint cycle);
@@ -401,7 +428,7 @@ module alehoof_acq_tb;
     bit [2:0] second;
     first  = beat_flags(even_cycle);
     second = beat_flags(even_cycle + 1);
-    return first[1:0] == 2'b11 && second[1:0] == 2'b11;
+    return first[1:0] == 2'b11 && second[1:0] == 2'b11 && !sync_on(even_cycle + 1);
   endfunction
 
   function automatic longint max_long(longint a, longint b);
@@ -890,6 +917,8 @@ module alehoof_acq_tb;
   typedef struct {
     int     index;
     longint stamp;
+    longint trigger_cyc;
+    longint epoch;
     longint first_cyc;
     int     slot_log2;
     int     pairs;
@@ -991,48 +1020,84 @@ module alehoof_acq_tb;
     end
   endfunction
 
+  // Restart point of a slot whose trigger falls on pair, or -1 when its
+  // post-trigger pairs are complete and hold no adc_sync.
+  function automatic longint post_break(longint pair, int post);
+    longint later;
+    later = pair;
+    for (int i = 0; i < post; i++) begin
+      if (i > 0 && sync_on(later))
+        return later;
+      if (!pair_complete(later))
+        return next_pair(later);
+      later = next_pair(later);
+    end
+    return -1;
+  endfunction
+
   // Scans pairs from the take window up to stop for a trigger that was
-  // surely accepted: pair 0 no later than the window's end or the last gap,
-  // at least S - P complete pairs before it, and a complete post-trigger part
-  // that ends before post_limit.
+  // surely accepted: pair 0 no later than the window's end, the last gap or
+  // the last adc_sync, at least S - P complete pairs before it, and a
+  // complete post-trigger part that ends before post_limit.
   function automatic bit scan_missed(longint low, longint high, longint stop, longint post_limit,
                                      int pairs, int post, output longint missed);
     longint pair;
     longint start;
-    longint gap;
-    bit     restart;
+    longint restart;
     pair  = align_down(low);
     start = align_up(high);
     while (pair < stop) begin
-      restart = 0;
+      if (sync_on(pair))
+        start = max_long(start, pair);
       if (!pair_complete(pair)) begin
-        start = max_long(start, pair + 2);
-        pair += 2;
+        start = max_long(start, next_pair(pair));
+        pair  = next_pair(pair);
         continue;
       end
+      restart = -1;
       if (pair >= start && (pair - start) / 2 >= longint'(pairs - post)) begin
-        for (longint cycle = pair; cycle <= pair + 1 && !restart; cycle++) begin
+        for (longint cycle = pair; cycle <= pair + 1 && restart < 0; cycle++) begin
           if (cycle < stop && beat_trigger(cycle)) begin
-            gap = -1;
-            for (longint later = pair; later < pair + 2 * longint'(post); later += 2)
-              if (gap < 0 && !pair_complete(later))
-                gap = later;
-            if (gap < 0) begin
+            restart = post_break(pair, post);
+            if (restart < 0) begin
               if (pair + 2 * longint'(post) - 1 < post_limit) begin
                 missed = cycle;
                 return 1;
               end
               return 0;
             end
-            start   = gap + 2;
-            pair    = gap;
-            restart = 1;
           end
         end
       end
-      pair += 2;
+      if (restart >= 0) begin
+        start = max_long(start, restart);
+        pair  = restart;
+      end else
+        pair = next_pair(pair);
     end
     return 0;
+  endfunction
+
+  // Beat of a trigger timestamp: the earliest time base that holds the
+  // timestamp, with a trigger driven there, after the previous segment's
+  // trigger.
+  function automatic longint locate_trigger(longint stamp, output longint epoch);
+    longint floor_cyc;
+    longint cycle;
+    floor_cyc = segs.size() != 0 ? segs[segs.size() - 1].trigger_cyc : -1;
+    for (int i = 0; i < sync_cycles.size(); i++) begin
+      cycle = sync_cycles[i] + stamp;
+      if (i + 1 < sync_cycles.size() && cycle >= sync_cycles[i + 1])
+        continue;
+      if (cycle <= floor_cyc || cycle > cyc_now || !history_present(cycle))
+        continue;
+      if (beat_trigger(cycle)) begin
+        epoch = sync_cycles[i];
+        return cycle;
+      end
+    end
+    epoch = epoch_base;
+    return epoch_base + stamp;
   endfunction
 
   function automatic bit new_segment(int index, longint stamp, output seg_t seg);
@@ -1041,7 +1106,9 @@ module alehoof_acq_tb;
     longint low;
     longint high;
     longint missed;
-    longint last_gap;
+    longint last_restart;
+    longint pair;
+    longint epoch;
     bit     blocked;
     int     arm_id;
     int     ordinal;
@@ -1049,17 +1116,19 @@ module alehoof_acq_tb;
 
     ok          = 1;
     ordinal     = segs.size();
-    trigger_cyc = stamp + epoch_base;
+    trigger_cyc = locate_trigger(stamp, epoch);
     seg         = '{default: 0};
-    seg.index     = index;
-    seg.stamp     = stamp;
-    seg.slot_log2 = model_k;
-    seg.pairs     = 1 << (model_k - 1);
-    seg.post      = model_post;
-    seg.words     = 2 + 8 * (seg.pairs - warm_words);
-    first         = align_down(trigger_cyc) - 2 * longint'(seg.pairs - seg.post);
-    seg.first_cyc = first;
-    seg.gen       = -1;
+    seg.index       = index;
+    seg.stamp       = stamp;
+    seg.trigger_cyc = trigger_cyc;
+    seg.epoch       = epoch;
+    seg.slot_log2   = model_k;
+    seg.pairs       = 1 << (model_k - 1);
+    seg.post        = model_post;
+    seg.words       = 2 + 8 * (seg.pairs - warm_words);
+    first           = align_down(trigger_cyc) - 2 * longint'(seg.pairs - seg.post);
+    seg.first_cyc   = first;
+    seg.gen         = -1;
 
     arm_id     = find_arm(trigger_cyc);
     seg.arm_id = arm_id;
@@ -1073,10 +1142,19 @@ module alehoof_acq_tb;
       fail($sformatf("segment %0d: no trigger was driven at timestamp %0d", ordinal, stamp));
       ok = 0;
     end
-    for (longint pair = first; pair < first + 2 * longint'(seg.pairs); pair += 2)
-      if (ok && !pair_complete(pair)) begin
+    if (first < epoch) begin
+      fail($sformatf("segment %0d: its first pair would have timestamp %0d, before the adc_sync of its time base",
+                     ordinal, first - epoch));
+      ok = 0;
+    end
+    for (pair = first; ok && pair < first + 2 * longint'(seg.pairs); pair += 2)
+      if ((pair != first && sync_on(pair)) || sync_on(pair + 1)) begin
+        fail($sformatf("segment %0d: an adc_sync falls %0d beats after the first pair of its window",
+                       ordinal, sync_on(pair + 1) ? pair + 1 - first : pair - first));
+        ok = 0;
+      end else if (!pair_complete(pair)) begin
         fail($sformatf("segment %0d: timestamp %0d inside its window is part of a gap", ordinal,
-                       pair - epoch_base));
+                       pair - epoch));
         ok = 0;
       end
 
@@ -1093,16 +1171,21 @@ module alehoof_acq_tb;
     end
     if (scan_missed(low, high, trigger_cyc, 64'h7fffffffffffffff, seg.pairs, seg.post, missed)) begin
       fail($sformatf("segment %0d: trigger at timestamp %0d was due, timestamp %0d was taken",
-                     ordinal, missed - epoch_base, stamp));
+                     ordinal, missed - epoch_of(missed), stamp));
       ok = 0;
     end
 
-    last_gap = -1;
-    for (longint pair = align_down(low); pair < first; pair += 2)
-      if (!pair_complete(pair))
-        last_gap = pair;
-    seg.restart_lo = max_long(align_down(low), last_gap + 2);
-    seg.restart_hi = max_long(align_up(high), last_gap + 2);
+    last_restart = -1;
+    pair         = align_down(low);
+    while (pair <= first) begin
+      if (sync_on(pair))
+        last_restart = pair;
+      if (pair < first && !pair_complete(pair))
+        last_restart = next_pair(pair);
+      pair = next_pair(pair);
+    end
+    seg.restart_lo = max_long(align_down(low), last_restart);
+    seg.restart_hi = max_long(align_up(high), last_restart);
     if (seg.restart_hi > first)
       seg.restart_hi = first;
     return ok;
@@ -1114,7 +1197,7 @@ module alehoof_acq_tb;
     int     position;
     int     base;
     base         = seg.index << seg.slot_log2;
-    trigger_pair = align_down(seg.stamp + epoch_base);
+    trigger_pair = align_down(seg.trigger_cyc);
     for (longint restart = seg.restart_lo; restart <= seg.restart_hi; restart += 2) begin
       position = int'(((trigger_pair - restart) / 2) % longint'(seg.pairs));
       if (start == base + 2 * ((position + seg.post) % seg.pairs))
@@ -1181,7 +1264,7 @@ module alehoof_acq_tb;
     pred_count  = 0;
     pred_broken = 0;
     for (int g = low_gen; g < gens.size(); g++) begin
-      recombine(taps, warm_words, seg.index, x_lo, x_hi, gens[g], seg.first_cyc - epoch_base, cos_table, words);
+      recombine(taps, warm_words, seg.index, x_lo, x_hi, gens[g], seg.first_cyc - seg.epoch, cos_table, words);
       same = 0;
       for (int c = 0; c < pred_count; c++)
         if (same_words(pred[c], words))
@@ -1217,6 +1300,8 @@ module alehoof_acq_tb;
   task automatic stream_flush();
     model_clear_settings();
     stamp_known = 0;
+    sync_cycles.delete();
+    sync_seen.delete();
     segs.delete();
     desc_checks.delete();
     stream_restart(0);
@@ -1322,7 +1407,7 @@ module alehoof_acq_tb;
         end
         segs.push_back(seg);
         if (trace)
-          note($sformatf("segment %0d slot %0d T %0d first %0d", stream_seg, index, stamp, seg.first_cyc - epoch_base));
+          note($sformatf("segment %0d slot %0d T %0d first %0d", stream_seg, index, stamp, seg.first_cyc - seg.epoch));
         check_deferred_descriptors(stream_seg);
       end
       start_predictions(stream_seg);
@@ -1531,6 +1616,7 @@ module alehoof_acq_tb;
 
     trigger_mode = TRIGGER_OFF;
     trigger_at.delete();
+    sync_at.delete();
     smp_wait(2 * (1 << (model_k - 1)) + 20);
     if (model_arm)
       disarm();
@@ -1560,7 +1646,7 @@ module alehoof_acq_tb;
       if (scan_missed(low, high, arms[arm_id].off_lo - 2, arms[arm_id].off_lo - 2, 1 << (model_k - 1),
                       model_post, missed))
         fail($sformatf("trigger at timestamp %0d should have closed a segment before the disarm",
-                       missed - epoch_base));
+                       missed - epoch_of(missed)));
     end
   endtask
 
@@ -1711,6 +1797,7 @@ module alehoof_acq_tb;
     trigger_percent = 0;
     data_mode      = 0;
     sync_request   = 0;
+    sync_edge_time = 0.0;
     ahb_next_id    = 0;
     addr_valid     = 0;
     data_valid     = 0;
