@@ -183,7 +183,8 @@ post-trigger part abandons the segment in the same way. Each such restart
 increments ``STATUS.GAPS`` (8 bits, saturating, cleared only by
 ``rst_smp_n``). Each incomplete pair counts once. An ``adc_sync`` while a
 slot is open also restarts the slot and counts as a gap, because the
-segment's timestamps must follow from T. Every stored segment therefore
+segment's timestamps must follow from T. This includes the beat on which
+a slot is taken, since that beat begins the slot's first pair. Every stored segment therefore
 holds 2S consecutive beats of each band.
 
 4.5 Capture timing

@@ -153,18 +153,24 @@ if {$mode eq "func"} {
             }
             set action "delay cell removed"
         } elseif {$error < -$trim_tolerance} {
+            # The cell whose delay leaves the smallest error, if any improves it
+            set best ""
+            set best_error [expr {abs($error)}]
             foreach {delay cell} $delay_cells {
-                if {-$error >= $delay * 0.55} {
-                    lassign [$driver getLocation] x y
-                    insert_buffer -buffer_cell $cell \
-                        -net         [get_nets [$input getName]] \
-                        -load_pins   [get_pins $name/A] \
-                        -location    [list [expr {double($x) / $dbu - 4.0}] [expr {double($y) / $dbu}]] \
-                        -buffer_name ${name}_trim \
-                        -net_name    ${name}_trim
-                    set action "$cell added"
-                    break
+                if {abs($error + $delay) < $best_error} {
+                    set best       $cell
+                    set best_error [expr {abs($error + $delay)}]
                 }
+            }
+            if {$best ne ""} {
+                lassign [$driver getLocation] x y
+                insert_buffer -buffer_cell $best \
+                    -net         [get_nets [$input getName]] \
+                    -load_pins   [get_pins $name/A] \
+                    -location    [list [expr {double($x) / $dbu - 4.0}] [expr {double($y) / $dbu}]] \
+                    -buffer_name ${name}_trim \
+                    -net_name    ${name}_trim
+                set action "$best added"
             }
         }
         lappend tap_trims [format "%-28s %+7.3f ns  %s" $name $error $action]

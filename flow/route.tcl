@@ -85,27 +85,58 @@ foreach inst [$block getInsts] {
 
 # The SRAM LEFs carry no antenna figures, so the router's check sees
 # neither the gate behind an SRAM input nor the SRAM output that drives a
-# register. One diode goes beside each such pin and each such gate. Pins
-# tied by a tie cell get none, since their short wire ends on the tie
-# cell's own diffusion.
+# register. One diode goes beside each such pin and each such gate of a
+# net longer than 150 um. Shorter nets, the channel's read data and write
+# buffer nets among them, join their driver within Metal2 and get none:
+# in the full channel strip their diodes were legalised up to 220 um away
+# and added 68 fF to A_DOUT nets and 1.1 ns of slew to an A_ADDR net
+# (run 14). A diode that legalisation moves more than 60 um (the 40 um
+# halo in front of an SRAM pin and a row of the strip) is taken out again. Pins tied by a tie cell get none, since their short
+# wire ends on the tie cell's own diffusion.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set dbu          [$block getDbUnitsPerMicron]
-set diodes       0
+set diodes       {}
 
 proc place_diode {net x y} {
     global block diode_master diodes
-    set inst [odb::dbInst_create $block $diode_master macro_diode_$diodes]
+    set inst [odb::dbInst_create $block $diode_master macro_diode_[llength $diodes]]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     odb::dbITerm_connect [$inst findITerm A] $net
-    incr diodes
+    lappend diodes [list $inst $x $y]
 }
 
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set box [$iterm getBBox]
+        }
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            lappend xs [[$bpin getBBox] xMin]
+            lappend ys [[$bpin getBBox] yMin]
+        }
+    }
+    return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $::dbu}]
+}
+
+set short_nets 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        if {[net_span $net] < 150.0} {
+            incr short_nets
+            continue
+        }
         if {[$iterm isInputSignal]} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
@@ -121,11 +152,20 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "route: $diodes antenna diodes at SRAM pins"
-
 global_connect
 detailed_placement
+
+set dropped 0
+foreach entry $diodes {
+    lassign $entry inst x y
+    lassign [$inst getLocation] placed_x placed_y
+    if {abs($placed_x - $x) + abs($placed_y - $y) > 60 * $dbu} {
+        odb::dbInst_destroy $inst
+        incr dropped
+    }
+}
 check_placement -verbose
+puts "route: [expr {[llength $diodes] - $dropped}] antenna diodes at SRAM pins, $dropped dropped after legalisation, $short_nets pins on nets under 150 um"
 
 # ------------------------------------------------------------
 # Global routing

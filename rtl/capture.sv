@@ -154,7 +154,9 @@ module capture (
   assign slot_drop   = slot_open & ~cfg_arm;
 
   assign writing     = slot_open & cfg_arm & pair_complete;
-  assign gap         = slot_open & cfg_arm & ((odd_beat & ~pair_complete) | sync);
+  // An adc_sync on the beat that takes a slot falls inside it, since that
+  // beat starts the slot's first pair, and counts as a gap too.
+  assign gap         = cfg_arm & ((slot_open & odd_beat & ~pair_complete) | ((slot_open | slot_take) & sync));
   assign accept      = writing & ~triggered & (pre_left == 12'd0) & pair_trigger;
   assign closing     = (accept & (cfg_post == 12'd1)) | (writing & triggered & (post_left == 12'd1));
   assign offset_next = (offset + 12'd2) & slot_mask;

@@ -2,9 +2,9 @@
 .. r01_taps.rst    Run 1, cell count and TAPS
 .. ==========================================================
 
-=========================
+==========================
 Run 1: Cell count and TAPS
-=========================
+==========================
 
 The first synthesis of the full RTL at ``TAPS`` = 8 gave 37,409 logic cells
 (buffers and ties aside), 21% over the planned 31,000. The two
