@@ -296,8 +296,8 @@ set route_options [list -output_drc $reports/eco_${mode}_drc.rpt -drc_report_ite
 detailed_route {*}$route_options
 
 set antenna_rounds 0
-while {[check_antennas] > 0 && $antenna_rounds < 2} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+while {[check_antennas] > 0 && $antenna_rounds < 4} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin [expr {$antenna_rounds < 2 ? 30 : 50}]
     detailed_route {*}$route_options
     incr antenna_rounds
 }

@@ -222,10 +222,12 @@ set route_options [list -output_drc $reports/route_drc.rpt -drc_report_iter_step
 detailed_route {*}$route_options
 
 # Rerouted nets can break the antenna rule again, and each round
-# costs another detailed route, so two rounds at most.
+# costs another detailed route. In run 15 one net along the west edge
+# (470 um of Metal2 into an o21ai input) still broke it after two rounds
+# at a 30% margin, so up to two more rounds follow at 50%.
 set antenna_rounds 0
-while {[check_antennas] > 0 && $antenna_rounds < 2} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+while {[check_antennas] > 0 && $antenna_rounds < 4} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin [expr {$antenna_rounds < 2 ? 30 : 50}]
     detailed_route {*}$route_options
     incr antenna_rounds
 }
