@@ -179,29 +179,66 @@ if {$mode eq "func"} {
 }
 
 if {$mode eq "func"} {
+    # SRAM pins against the kit's limits on the extracted layout
+    set kit_slew 0.5952
+    set kit_load 64e-15
+    set scene    [sta::find_scene slow]
+    set over     {}
+    set within   {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "" || [regexp {/A_(BIST_)?CLK$} [get_full_name $pin]]} continue
+            if {[get_property $pin direction] eq "input"} {
+                set ok [expr {[get_property $pin slew_max] <= $kit_slew}]
+            } else {
+                set ok [expr {[$net capacitance $scene max] <= $kit_load}]
+            }
+            if {!$ok} {
+                lappend over [list $inst [get_property $pin lib_pin_name]]
+                dict set within [get_full_name $net] 0
+            } elseif {![dict exists $within [get_full_name $net]]} {
+                dict set within [get_full_name $net] 1
+            }
+        }
+    }
+
+    # Repair judges by estimated wire. In run 14 it made a 0.59 ns SRAM
+    # address net 0.96 ns with a buf_1 330 um short of the pin, so SRAM nets
+    # already within the kit's limits are held through the electrical repair.
+    set held [dict keys [dict filter $within value 1]]
+    foreach name $held {
+        set_dont_touch [get_nets $name]
+    }
+
     # test_mode is constant in both modes, so repair skips the nets behind it,
     # but their slew and capacitance are still judged. It is freed for the
     # electrical repair alone.
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin 10 -cap_margin 10
     set_case_analysis 0 [get_ports test_mode]
+    foreach name $held {
+        unset_dont_touch [get_nets $name]
+    }
 
-    # repair_design leaves SRAM pins over their limits: outputs whose register
-    # sits beyond the channel, and inputs at the end of long broadcast wires.
-    # Each such pin gets a buffer of its own, placed outside the pin-edge halo.
-    set violators $reports/eco_${mode}_macro_pins.rpt
-    report_check_types -max_slew -max_capacitance -violators > $violators
+    # Each SRAM pin over the kit's limit before repair that repair left over
+    # it gets a buffer of its own, placed outside the pin-edge halo.
     set macro_pins {}
-    set file [open $violators]
-    foreach line [split [read $file] \n] {
-        if {[regexp {^(\S+)/(A_[A-Z]+(\[\d+\])?)\s+[-0-9.]+\s+[-0-9.]+\s+-} $line -> inst_name pin_name]} {
-            set inst [$block findInst [string map [list \[ \\\[ \] \\\]] $inst_name]]
-            if {$inst ne "NULL" && [[$inst getMaster] isBlock] && [lsearch -exact $macro_pins [list $inst $pin_name]] < 0} {
-                lappend macro_pins [list $inst $pin_name]
-            }
+    foreach entry $over {
+        lassign $entry inst pin_name
+        set pin [get_pins [$inst getName]/$pin_name]
+        set net [get_nets -of_objects $pin]
+        if {[get_property $pin direction] eq "input"} {
+            set ok [expr {[get_property $pin slew_max] <= $kit_slew}]
+        } else {
+            set ok [expr {[$net capacitance $scene max] <= $kit_load}]
+        }
+        if {!$ok} {
+            lappend macro_pins $entry
         }
     }
-    close $file
+    puts "eco $mode: [llength $over] SRAM pins over the kit's limits, [llength $held] SRAM nets held, [llength $macro_pins] pins still over after repair"
 
     set pin_buffers 0
     foreach entry $macro_pins {
