@@ -28,4 +28,6 @@ ID  Date       Stage       WNS ns  TNS ns  Hold ns  Overflow DRC   Area um2    R
 11  2026-12-24 sign-off    +0.262  0.000   +0.007   0        0     740954      r11_eco.rst
 12  2026-12-24 placement   +0.220  0.000   -0.620   0        \-    656784      r12_channels.rst
 13  2026-12-24 clock tree  +0.285  0.000   +0.050   0        \-    714630      r13_channel_route.rst
+14  2026-12-24 routed      +0.169  0.000   +0.045   0        0     \-          r14_route.rst
+15  2026-12-24 sign-off    -0.379  -2.005  -0.012   0        \-    720578      r15_release.rst
 === ========== =========== ======= ======= ======== ======== ===== =========== ==================
