@@ -77,7 +77,11 @@ The clock report on the routed slow-corner SPEF::
     broadcast offset from mean, max, ns       0.127     <= 0.1  FAIL
     hold and delay cell share, %              0.794      < 8.0  pass
 
-Every macro clock offset passed (errors -0.036 to +0.001 ns). The late
+Every macro clock offset passed (errors -0.036 to +0.001 ns). The other
+own scripts passed on the final database: scan shift through all eight
+chains (1,670 shift cycles), capture latency (3 and 4 cycles, limit 5),
+four-state simulation and the floorplan check. Their bad-input runs were
+not repeated in run 15 (they last failed as they must in run 11). The late
 registers are those of gated branches, which the tree stage balanced on
 estimated wire and which the routed wires delayed further. Their fix
 belongs in the tree stage (gates hung higher in the tree, or the gated
