@@ -56,9 +56,14 @@ Sign-off
     fail fanout/func/slow_1p08V_125C: 3 pins over; worst clkbuf_3_4__f_u_interp_hi.spare_clk/X 12 (at most 8)
 
 The ``rtl`` check passed (every register paired, 0 differences), and so
-did ``equiv``, ``crossings``, ``lvs``, ``routing``, ``antenna``, ``ir``
-and ``mutants``. No SRAM pin is over its limit any more. The other
-checks' results stand in ``runs/signoff.csv`` and the README.
+did ``rebuilt``, ``design``, ``size``, ``structure``, ``antenna``,
+``placement``, ``grid``, ``parasitics``, ``corners``, ``equiv``,
+``crossings``, ``bench``, ``constrained``, ``clocks``, ``exceptions``,
+``sdc``, ``macros``, ``gatesim``, ``power``, ``coverage``, ``routing``,
+``ir``, ``mutants`` and ``lvs``. No SRAM pin is over its limit any more.
+The run ended before ``drc`` reported and wrote no verdict and no
+``report.json``, so ``drc`` is unchecked for run 15 and
+``runs/signoff.csv`` was not renewed; it still holds run 11's figures.
 
 The worst setup path starts at a register of the low band's taps gate,
 whose branch reached it at 2.95 ns, 0.6 ns after the mean register

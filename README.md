@@ -25,7 +25,7 @@ The block is **not signed off**. The table gives each target against run 15, bui
 | setup and hold, `func`, slow and fast corners | not negative | setup -0.379 ns (8 endpoints), hold met | `signoff run` (slack) |
 | setup and hold, `shift`, slow and fast corners | not negative | hold -0.012 ns (1 endpoint) | `signoff run` (slack) |
 | RTL against the final netlist | every register paired | passed, 0 differences | `signoff run` (rtl) |
-| sign-off in both modes at both corners | SIGNOFF PASS | SIGNOFF FAIL: `slack` fails, `electrical` open | `signoff run` |
+| sign-off in both modes at both corners | SIGNOFF PASS | not passed: `slack` fails, `electrical` open, and the run ended before `drc` reported (no verdict written; DRC unchecked for run 15) | `signoff run` |
 
 ## Build and test
 
