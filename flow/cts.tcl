@@ -101,6 +101,10 @@ proc add_buffer_line {prefix master points step input_net} {
     return $net
 }
 
+proc fanout {net} {
+    return [expr {[llength [$net getITerms]] - 1}]
+}
+
 proc move_loads {from_net to_net keep} {
     foreach iterm [$from_net getITerms] {
         if {[$iterm isOutputSignal] || [$iterm getInst] in $keep} continue
@@ -276,6 +280,140 @@ foreach gate [$block getInsts] {
 puts "cts: $strays gated registers moved to their gate's registers"
 
 # ------------------------------------------------------------
+# Clock gate taps
+# ------------------------------------------------------------
+
+# A clock gate hung on the register tree arrives with the registers, and
+# its own branch (gate and tree below it, about 0.75 ns) then comes on
+# top: in run 15 the low band's taps gate reached its registers 0.38 ns
+# after the mean on estimated wire and 0.41 ns on the routed layout, and
+# moving gates up the tree found no net near the mean. Each gate therefore
+# leaves the register tree and is driven by a repeated line from the
+# trunk, which arrives early; the repair stage then puts delay cells ahead
+# of each gate until its registers arrive at the mean.
+#
+# Gates are split into regions of at most region_size um across, each
+# reached by its own line from the root, and each region into groups of
+# at most eight gates behind one driver. The lines leave the trunk at the
+# root, not at the spine: the spine arrives 0.45 ns later, and in a trial
+# the extra load there delayed the macro taps by up to 0.25 ns. Their
+# buffers stand at most gate_step apart, below the repeater limit of the
+# clock net repair.
+set region_size  600.0
+set gate_step    550.0
+set gate_pins    {}
+foreach iterm [$register_net getITerms] {
+    if {[$iterm isInputSignal] && [string match *gcp* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gate_pins [list $iterm {*}[pin_xy $iterm]]
+    }
+}
+
+# Items {object x y} split by halving the wider side until each part has at
+# most count items and spans at most size um
+proc halve {items count size} {
+    set parts [list $items]
+    set done  {}
+    while {[llength $parts]} {
+        set part  [lindex $parts 0]
+        set parts [lrange $parts 1 end]
+        set xs [lmap item $part {lindex $item 1}]
+        set ys [lmap item $part {lindex $item 2}]
+        set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $part] <= $count && $width <= $size && $height <= $size} {
+            lappend done $part
+            continue
+        }
+        set part [lsort -real -index [expr {$width > $height ? 1 : 2}] $part]
+        set half [expr {[llength $part] / 2}]
+        lappend parts [lrange $part 0 [expr {$half - 1}]] [lrange $part $half end]
+    }
+    return $done
+}
+
+proc centre {items} {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / double([llength $items])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / double([llength $items])}]
+    return [list $x $y]
+}
+
+# Buffers spaced evenly along the whole of a Manhattan path, at most step
+# um apart, the last one on the final point
+proc add_buffer_path {prefix master points step input_net} {
+    set lengths {}
+    set total   0.0
+    lassign [lindex $points 0] x0 y0
+    foreach point [lrange $points 1 end] {
+        lassign $point x1 y1
+        set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
+        lassign $point x0 y0
+    }
+    set count [expr {max(1, int(ceil($total / $step)))}]
+    set net   $input_net
+    for {set i 1} {$i <= $count} {incr i} {
+        set left [expr {$total * $i / double($count)}]
+        lassign [lindex $points 0] x0 y0
+        foreach point [lrange $points 1 end] {
+            lassign $point x1 y1
+            set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            if {$left <= $length || $point eq [lindex $points end]} {
+                set share [expr {$length > 0 ? min(1.0, $left / $length) : 1.0}]
+                set x [expr {$x0 + ($x1 - $x0) * $share}]
+                set y [expr {$y0 + ($y1 - $y0) * $share}]
+                break
+            }
+            set left [expr {$left - $length}]
+            lassign $point x0 y0
+        }
+        set net [add_buffer ${prefix}_[expr {$i - 1}] $master $x $y $net]
+    }
+    return $net
+}
+
+# Lines from the root run east 42 um above the macros along the core's
+# south edge (the segment table), as the segment table's own tap does.
+set line_y $root_y
+foreach inst $macros {
+    set top [expr {[[$inst getBBox] yMax] / double($dbu)}]
+    if {$top < $band_top} {
+        set line_y [expr {max($line_y, $top + 42.0)}]
+    }
+}
+if {[llength $gate_pins]} {
+    foreach item $gate_pins {
+        reconnect [lindex $item 0] NULL
+    }
+    # The lines get a root buffer of their own beside the trunk's, which
+    # in a trial slowed every tap by 0.06 ns when it drove them too.
+    set gate_root [add_buffer clk_smp_gates $trunk_cell [expr {$root_x + 4.0}] [expr {$root_y + 6.0}] $smp_root]
+    set region_index 0
+    set group_count  0
+    foreach region [halve $gate_pins 64 $region_size] {
+        lassign [centre $region] x y
+        # Up the core's west edge to the row above the root, east below
+        # the banks, then to the region
+        set source $gate_root
+        set path   [list [list $root_x $root_y] [list $root_x $line_y] [list $x $line_y] [list $x $y]]
+        set net [add_buffer_path clk_smp_gtap_${region_index}_trunk $trunk_cell $path $gate_step $source]
+        set group_index 0
+        foreach group [halve $region 8 1e9] {
+            lassign [centre $group] group_x group_y
+            set output [add_buffer clk_smp_gtap_${region_index}_driver_$group_index sg13g2_buf_8 \
+                $group_x $group_y $net]
+            foreach item $group {
+                reconnect [lindex $item 0] $output
+            }
+            incr group_index
+            incr group_count
+        }
+        puts [format "cts: clock gate region %d at %.0f %.0f um, %d gates, from %s" \
+            $region_index $x $y [llength $region] [$source getName]]
+        incr region_index
+    }
+    puts "cts: [llength $gate_pins] clock gates on $region_index regions and $group_count drivers"
+}
+
+# ------------------------------------------------------------
 # Register trees
 # ------------------------------------------------------------
 
@@ -380,6 +518,12 @@ foreach group $groups {
         reconnect [lindex $member 0] $output
     }
     incr index
+}
+
+foreach net [list $root_net $spine_net] {
+    if {[fanout $net] > 8} {
+        error "cts: trunk net [$net getName] drives [fanout $net] loads, more than 8"
+    }
 }
 
 # ------------------------------------------------------------

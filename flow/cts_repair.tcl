@@ -125,11 +125,11 @@ proc fanout {net} {
 # Gated branches
 # ------------------------------------------------------------
 
-# The tree builder hangs every clock gate on its own shallow tree and
-# balances the gated branches coarsely. Each gate whose registers arrive
-# more than gate_window from the mean moves one level of the tree per
-# round, up to the input net of the buffer that drives it when late, and
-# down to the output net of a buffer beside it when early.
+# The tree stage drives each clock gate from a line off the trunk that
+# arrives early. Delay cells go in ahead of each gate while its registers
+# arrive early of the mean register arrival by more than about half the
+# smallest cell's delay, as at the macro taps. A gate that arrives late has
+# no earlier source and is reported.
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match *gcp* [[$inst getMaster] getName]]} {
@@ -140,49 +140,53 @@ foreach inst [$block getInsts] {
     }
 }
 
-for {set round 0} {$round < 5} {incr round} {
-    set times [register_arrivals]
-    set all   [mean [dict values $times]]
-    set moved 0
+# Delays at the slow corner as the tree stage measured them (in a trial
+# the dlygate4sd3 ahead of a gate took 0.62 ns). A cell goes in only where
+# it overshoots the mean by at most gate_overshoot.
+set gate_delays {
+    0.62 sg13g2_dlygate4sd3_1
+    0.33 sg13g2_dlygate4sd1_1
+    0.13 sg13g2_buf_1
+}
+set gate_overshoot 0.04
+set gate_cells 0
+for {set round 0} {$round < 16} {incr round} {
+    set times   [register_arrivals]
+    set all     [mean [dict values $times]]
+    set changed 0
     dict for {name below} $gates {
-        set offset [expr {[mean [lmap register $below {dict get $times $register}]] - $all}]
-        if {abs($offset) < $gate_window} continue
-        set clock [[$block findInst $name] findITerm CLK]
-        set net   [$clock getNet]
-        set next  ""
-        if {$offset > 0} {
-            set driver [$net getFirstOutput]
-            if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-                set upper [[[$driver getInst] findITerm A] getNet]
-                if {[fanout $upper] < 8} {
-                    set next $upper
-                }
-            }
-        } else {
-            # An early gate moves down to the nearest buffer on its own net
-            lassign [$clock getAvgXY] ok x y
-            set best 1e12
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-                set lower [[$inst findITerm X] getNet]
-                lassign [$iterm getAvgXY] ok load_x load_y
-                set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-                if {[fanout $lower] < 8 && $distance < $best} {
-                    set next $lower
-                    set best $distance
-                }
+        set short [expr {$all - [mean [lmap register $below {dict get $times $register}]]}]
+        set master ""
+        foreach {delay cell} $gate_delays {
+            if {$short >= $delay - $gate_overshoot} {
+                set master $cell
+                break
             }
         }
-        if {$next eq ""} continue
-        set pin [sta_pin $clock]
-        disconnect_pin [get_nets [$net getName]] $pin
-        connect_pin [get_nets [$next getName]] $pin
-        puts [format "cts_repair: %s %+.3f ns from the mean, moved to %s" $name $offset [$next getName]]
-        incr moved
+        if {$master eq ""} continue
+        set gate  [$block findInst $name]
+        set clock [$gate findITerm CLK]
+        lassign [$gate getLocation] x y
+        insert_buffer -buffer_cell $master \
+            -net         [get_nets [[$clock getNet] getName]] \
+            -load_pins   [sta_pin $clock] \
+            -location    [list [expr {double($x) / $dbu - 4.0}] [expr {double($y) / $dbu}]] \
+            -buffer_name clk_smp_gate_delay \
+            -net_name    clk_smp_gate_delay
+        incr gate_cells
+        set changed 1
     }
-    if {!$moved} break
+    if {!$changed} break
     estimate_parasitics -placement
+}
+
+set times [register_arrivals]
+set all   [mean [dict values $times]]
+puts [format "cts_repair: %d delay cells ahead of clock gates, mean register arrival %.3f ns" $gate_cells $all]
+dict for {name below} $gates {
+    set offset [expr {[mean [lmap register $below {dict get $times $register}]] - $all}]
+    puts [format "cts_repair: gate %-50s %3d registers %+.3f ns from the mean%s" $name [llength $below] $offset \
+        [expr {$offset > $gate_window ? ", late" : ""}]]
 }
 
 # ------------------------------------------------------------
@@ -233,6 +237,13 @@ proc clock_nets {} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
         if {[fanout $net] >= 8} continue
+        set registers_only 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+                set registers_only 0
+            }
+        }
+        if {!$registers_only} continue
         set gate [gate_above $net]
         if {$gate eq "" || ![regexp {mux2|gcp} [[[$::block findInst $gate] getMaster] getName]]} continue
         set times {}
@@ -313,6 +324,11 @@ dict for {name entry} $moves {
     lassign $entry net offset
     set now [expr {[dict get $times $name] - $all}]
     if {abs($now) <= abs($offset)} continue
+    # A net that took other registers since keeps below the fanout limit
+    if {[fanout [$block findNet $net]] >= 8} {
+        puts [format "cts_repair: %s %+.3f ns from the mean after its move, its net is full" $name $now]
+        continue
+    }
     set clock [[$block findInst $name] findITerm CLK]
     set pin   [sta_pin $clock]
     disconnect_pin [get_nets [[$clock getNet] getName]] $pin
@@ -423,7 +439,7 @@ set rule    [$block findNonDefaultRule clock_trunk]
 set trunks  0
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [regexp {^clk_smp_(root|south|spine|tap_\d+_trunk)} [[$driver getInst] getName]]} {
+    if {$driver ne "NULL" && [regexp {^clk_smp_(root|south|spine|gates|g?tap_\d+_trunk)} [[$driver getInst] getName]]} {
         $net setNonDefaultRule $rule
         incr trunks
     }

@@ -104,6 +104,65 @@ proc arrival {pin} {
     return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
 }
 
+# Arrival at every clk_smp register, by odb instance name
+proc register_arrivals {} {
+    sta::worst_slack_cmd max
+    set found {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock] || [string match *gcp* [[$inst getMaster] getName]]} continue
+        set time [arrival $pin]
+        if {$time ne ""} {
+            dict set found [$inst getName] $time
+        }
+    }
+    return $found
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc fanout {net} {
+    return [expr {[llength [$net getITerms]] - 1}]
+}
+
+# Registers clocked through a net, found through buffers and delay cells
+proc registers_below {net} {
+    set found   {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net     [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} $master]} {
+                lappend pending [[$inst findITerm X] getNet]
+            } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+                lappend found [$inst getName]
+            }
+        }
+    }
+    return $found
+}
+
+# The first driver above a clock net that is not a buffer or delay cell
+proc gate_above {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|dlygate4sd\d)_} [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
 set tap_trims {}
 if {$mode eq "func"} {
     set macro_offset   -1.0
@@ -113,18 +172,194 @@ if {$mode eq "func"} {
         0.25 sg13g2_dlygate4sd1_1
         0.13 sg13g2_buf_1
     }
+    # The gate trims use the delays that the tree stage measured ahead of
+    # the gates, which drive one light pin.
+    set gate_delays {
+        0.62 sg13g2_dlygate4sd3_1
+        0.33 sg13g2_dlygate4sd1_1
+        0.13 sg13g2_buf_1
+    }
+    set cell_delay [dict create {*}[lreverse $gate_delays]]
 
-    sta::worst_slack_cmd max
-    set times {}
-    foreach pin [sta::all_registers -clock_pins] {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        if {[[$inst getMaster] isBlock] || [string match *gcp* [[$inst getMaster] getName]]} continue
-        set time [arrival $pin]
-        if {$time ne ""} {
-            lappend times $time
+    # --------------------------------------------------------
+    # Clock gates
+    # --------------------------------------------------------
+
+    # The tree stage set the delay ahead of each clock gate on estimated
+    # wire. Each gate whose registers arrive more than the tolerance from
+    # the mean on the extracted layout gets the one change among adding a
+    # delay cell, changing the one ahead of it or taking that out, that
+    # leaves the smallest error.
+    set times [register_arrivals]
+    set mean  [mean [dict values $times]]
+    set gate_trim 0
+    foreach gate [$block getInsts] {
+        if {![string match *gcp* [[$gate getMaster] getName]]} continue
+        set below [registers_below [[$gate findITerm GCLK] getNet]]
+        set below [lmap name $below {expr {[dict exists $times $name] ? $name : [continue]}}]
+        if {![llength $below]} continue
+        set error [expr {[mean [lmap name $below {dict get $times $name}]] - $mean}]
+        set action "kept"
+        if {abs($error) > $trim_tolerance} {
+            set clock  [$gate findITerm CLK]
+            set input  [$clock getNet]
+            set above  [[$input getFirstOutput] getInst]
+            set current 0.0
+            if {[string match clk_smp_gate_delay* [$above getName]] && [fanout $input] == 1} {
+                set current [dict get $cell_delay [[$above getMaster] getName]]
+            }
+            # Candidate changes as {new error, action}
+            set best [list [expr {abs($error)}] ""]
+            if {$error < 0} {
+                foreach {delay cell} $gate_delays {
+                    if {abs($error + $delay) < [lindex $best 0]} {
+                        set best [list [expr {abs($error + $delay)}] [list add $cell]]
+                    }
+                }
+            }
+            if {$current > 0} {
+                if {abs($error - $current) < [lindex $best 0]} {
+                    set best [list [expr {abs($error - $current)}] [list remove]]
+                }
+                foreach {delay cell} $gate_delays {
+                    if {abs($error - $current + $delay) < [lindex $best 0]} {
+                        set best [list [expr {abs($error - $current + $delay)}] [list swap $cell]]
+                    }
+                }
+            }
+            lassign [lindex $best 1] change cell
+            switch -- $change {
+                add {
+                    lassign [$gate getLocation] x y
+                    insert_buffer -buffer_cell $cell \
+                        -net         [get_nets [$input getName]] \
+                        -load_pins   [get_pins [$gate getName]/CLK] \
+                        -location    [list [expr {double($x) / $dbu - 4.0}] [expr {double($y) / $dbu}]] \
+                        -buffer_name clk_smp_gate_trim \
+                        -net_name    clk_smp_gate_trim
+                    set action "$cell added"
+                }
+                remove {
+                    set source [[$above findITerm A] getNet]
+                    set action "[[$above getMaster] getName] removed"
+                    $clock disconnect
+                    $clock connect $source
+                    odb::dbInst_destroy $above
+                    if {[llength [$input getITerms]] == 0} {
+                        odb::dbNet_destroy $input
+                    }
+                }
+                swap {
+                    set old [[$above getMaster] getName]
+                    replace_cell [get_cells [$above getName]] $cell
+                    set action "$old changed to $cell"
+                }
+            }
+            if {$change ne ""} {
+                incr gate_trim
+            }
+        }
+        lappend tap_trims [format "%-50s %+7.3f ns  %s" [$gate getName] $error $action]
+        puts "eco func: gate [lindex $tap_trims end]"
+    }
+    puts "eco func: $gate_trim clock gates trimmed"
+
+    # --------------------------------------------------------
+    # Write broadcast registers
+    # --------------------------------------------------------
+
+    # The bank channels' leaf nets route around the macros, and in run 15
+    # a group of broadcast registers arrived 0.12 ns later against the
+    # mean than on the tree stage's estimate. Each broadcast register
+    # further than broadcast_window from the mean moves to the registers-
+    # only clock net within reach, behind the same gate and below the
+    # fanout limit, whose registers arrive nearest the mean.
+    set broadcast_window 0.07
+    set leaf_reach       200.0
+    proc fanin_registers {iterm registers depth found_var} {
+        upvar $found_var found
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $depth > 16} return
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set inst [$driver getInst]
+            set name [$inst getName]
+            if {[dict exists $found $name]} continue
+            dict set found $name [dict exists $registers $name]
+            if {[dict exists $registers $name]} continue
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    fanin_registers $input $registers [expr {$depth + 1}] found
+                }
+            }
         }
     }
-    set mean   [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+    set times   [register_arrivals]
+    set mean    [mean [dict values $times]]
+    set visited {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} continue
+        foreach iterm [$inst getITerms] {
+            if {[regexp {^A_(ADDR|DIN|WEN|REN|MEN)} [[$iterm getMTerm] getName]]} {
+                fanin_registers $iterm $times 0 visited
+            }
+        }
+    }
+    set broadcast [dict keys [dict filter $visited value 1]]
+
+    # Registers-only clock nets below the fanout limit, with their mean
+    # arrival and driver's place
+    set leaves {}
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+        if {![llength $loads] || [llength $loads] >= 8} continue
+        set names [lmap inst $loads {expr {[dict exists $times [$inst getName]] ? [$inst getName] : [continue]}}]
+        if {[llength $names] != [llength $loads]} continue
+        lassign [$driver getAvgXY] ok x y
+        dict set leaves [$net getName] [list [mean [lmap name $names {dict get $times $name}]] $x $y [gate_above $net]]
+    }
+
+    set broadcast_moves 0
+    foreach name $broadcast {
+        set offset [expr {[dict get $times $name] - $mean}]
+        if {abs($offset) <= $broadcast_window} continue
+        set clock [[$block findInst $name] findITerm CLK]
+        set own   [$clock getNet]
+        set gate  [gate_above $own]
+        lassign [$clock getAvgXY] ok x y
+        set best      ""
+        set best_cost [expr {abs($offset)}]
+        dict for {leaf entry} $leaves {
+            lassign $entry time leaf_x leaf_y leaf_gate
+            if {$leaf eq [$own getName] || $leaf_gate ne $gate} continue
+            set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+            set net [$block findNet $leaf]
+            if {$distance > $leaf_reach || [fanout $net] >= 8} continue
+            # The leaf's own arrival, with about 0.1 ns a mm of extra wire
+            set cost [expr {abs($time - $mean) + $distance / 10000.0}]
+            if {$cost < $best_cost} {
+                set best      $net
+                set best_cost $cost
+            }
+        }
+        if {$best eq ""} {
+            puts [format "eco func: broadcast %s %+.3f ns from the mean, no clock net within reach" $name $offset]
+            continue
+        }
+        $clock disconnect
+        $clock connect $best
+        incr broadcast_moves
+        puts [format "eco func: broadcast %s %+.3f ns from the mean, moved to %s" $name $offset [$best getName]]
+    }
+    puts "eco func: $broadcast_moves broadcast registers moved"
+
+    # --------------------------------------------------------
+    # Macro clock taps
+    # --------------------------------------------------------
+
+    set mean   [mean [dict values [register_arrivals]]]
     set target [expr {$mean + $macro_offset}]
     puts [format "eco func: mean register arrival %.3f ns, macro target %.3f ns" $mean $target]
 
@@ -215,8 +450,13 @@ if {$mode eq "func"} {
     # test_mode is constant in both modes, so repair skips the nets behind it,
     # but their slew and capacitance are still judged. It is freed for the
     # electrical repair alone.
+    # In run 15 a fanout buffer that this repair chose as sg13g2_buf_1 came
+    # to drive 319 fF once routed (0.80 ns slew, the worst setup path), so
+    # the smallest buffer is not used here.
     unset_case_analysis [get_ports test_mode]
+    set_dont_use sg13g2_buf_1
     repair_design -slew_margin 10 -cap_margin 10
+    unset_dont_use sg13g2_buf_1
     set_case_analysis 0 [get_ports test_mode]
     foreach name $held {
         unset_dont_touch [get_nets $name]
@@ -267,8 +507,10 @@ if {$mode eq "func"} {
 }
 
 # Rerouted nets read up to 0.05 ns worse than their estimates (run 9,
-# shift pass), hence the hold margin.
-repair_timing -hold -hold_margin 0.05 -verbose
+# shift pass), hence the hold margin. In run 15 a shift-mode path still
+# missed by 0.012 ns after the reroute, and shift mode has over 20 ns of
+# setup slack, so its margin is twice that.
+repair_timing -hold -hold_margin [expr {$mode eq "shift" ? 0.1 : 0.05}] -verbose
 
 # repair_timing leaves some scan-data hold misses behind clock gates
 # (RSZ-0064). Each register pin that still misses gets one delay cell,

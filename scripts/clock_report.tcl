@@ -250,11 +250,12 @@ set offsets [lmap name $broadcast {expr {[dict get $registers $name] - $mean}}]
 set low     [tcl::mathfunc::min {*}$offsets]
 set high    [tcl::mathfunc::max {*}$offsets]
 set worst   [expr {max(abs($low), abs($high))}]
+set worst_register [lindex $broadcast [lsearch -exact [lmap offset $offsets {expr {abs($offset)}}] $worst]]
 
 puts ""
 count "broadcast registers" [llength $broadcast]
 row "broadcast offset from mean, max, ns" $worst "<= $broadcast_tol" [expr {$worst <= $broadcast_tol}]
-puts [format "    %+.3f to %+.3f ns" $low $high]
+puts [format "    %+.3f to %+.3f ns, furthest %s" $low $high $worst_register]
 
 # ------------------------------------------------------------
 # One-cycle loops
