@@ -240,7 +240,10 @@ on leaf clusters of at most eight sinks, so that no leaf net spans more
 than one small placement cluster and the register spread stays inside its
 0.6 ns window. ``hclk``, ``clk_rd`` and ``scan_clk`` get conventional trees
 inside their regions. Clock gates are ``sg13g2_slgcp_1`` behind the
-``clock_gate`` wrapper.
+``clock_gate`` wrapper. They stay off the register tree: a second root
+buffer drives repeated lines along the south band to the regions where
+the gates stand, and delay cells ahead of each gate bring its registers
+to the mean register arrival (the skew schedule gives the details).
 
 3.2 Insertion budget
 --------------------

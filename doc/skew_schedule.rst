@@ -10,25 +10,44 @@ Alehoof-ACQ Skew Schedule
 ========
 
 ``clk_smp`` enters at the southwest corner and passes its ``clock_mux``,
-which is fixed next to the pin. A root buffer drives two trunks of
-``sg13g2_buf_16`` repeaters at most 550 um apart. The register trunk runs
-north to the top of the south band, east to the spine and on to the
-middle of the register sinks, where the tree builder starts an H-tree
-with leaf clusters of at most eight sinks. The macro trunk branches off
-at the foot of the spine and runs north up the spine. Each bank channel
-has one tap in its middle that drives the clock pins of both facing
-banks through an ``sg13g2_buf_8``. The descriptor's tap is fed from the
-root along the south band and stands just north of its pin-edge
-keep-out. Trunk nets carry a non-default rule of double width and
-spacing on Metal5 and TopMetal1. Clock nets above the leaves route on
-Metal5 and TopMetal1, so every clock net is estimated as Metal5 wire.
-Leaf nets are short enough that the difference stays within a few ps.
+which is fixed next to the pin. The mux drives two root buffers. The
+first drives two trunks of ``sg13g2_buf_16`` repeaters at most 550 um
+apart. The register trunk runs north to the top of the south band, east
+to the spine and on to the middle of the register sinks, where the tree
+builder starts an H-tree with leaf clusters of at most eight sinks. The
+macro trunk branches off at the foot of the spine and runs north up the
+spine. Each bank channel has one tap in its middle that drives the clock
+pins of both facing banks through an ``sg13g2_buf_8``. The descriptor's
+tap is fed from the root along the south band and stands just north of
+its pin-edge keep-out.
+
+The second root buffer feeds the clock gates. The gates are split into
+regions at most 600 um across, and each region is reached by its own
+line of ``sg13g2_buf_16`` repeaters, evenly spaced at most 550 um apart,
+that runs along the south band and then north to the region. Within a
+region the gates are split into groups of at most eight, each behind one
+``sg13g2_buf_8``. The tree builder then builds the tree below each gate.
+A gate hung on the register tree would reach its registers a whole
+gated branch (about 0.75 ns) after the ungated ones, and in run 15,
+where the gates were moved up that tree after it was built, the low
+band's taps gate still reached its registers 0.41 ns after the mean on
+the routed layout.
+
+Trunk nets, the gate lines included, carry a non-default rule of double
+width and spacing on Metal5 and TopMetal1. Clock nets above the leaves
+route on Metal5 and TopMetal1, so every clock net is estimated as Metal5
+wire.
 
 The tree builder does not honour latency set on pins, so the macro clock
-pins are disconnected before the register tree is built and joined to
-their taps afterwards. Delay cells ahead of a tap driver are added only
-where a tap arrives early of its target by more than about half the
-smallest cell's delay. ``hclk`` and ``clk_rd`` have ordinary trees below
+pins and the clock gates are disconnected before the register tree is
+built and joined to their taps and lines afterwards. Delay cells then go
+in ahead of each tap driver, and ahead of each clock gate, while the
+sinks behind it arrive early of their target: a tap's target is the mean
+register arrival plus the macro offset, and a gate's is the mean itself.
+The routed leaf nets move the mean by about 0.3 ns more than the trunks
+and lines, so the eco stage trims taps and gates again on the extracted
+layout: a delay cell is added, changed or taken out where that leaves
+the smaller error. ``hclk`` and ``clk_rd`` have ordinary trees below
 their muxes. In shift mode ``scan_clk`` reaches all three trees through
 the muxes.
 
@@ -85,14 +104,15 @@ mean register arrival                           none         2.397 ns
 The plan put the mean register arrival at 2.2 ns. The routed mean lies
 0.2 ns above it and leaves 30 ps of the insertion budget.
 
-Two steps after the tree keep the spread inside its limit. A clock gate
-whose registers arrive more than 0.08 ns from the mean moves one level
-up or down the tree per round. A write broadcast register more than
-0.06 ns from the mean, or any register more than 0.2 ns from it, moves
-once to a clock net nearby whose loads arrive close to the mean, behind
-the same clock gate and below the fanout limit of 8. The latest register
-(``u_interp_hi.spare[50]``, 0.381 ns after the mean) is behind the spare
-history's clock gate, which has no clock net within reach.
+Two more steps keep the spread inside its limit. After the tree, a write
+broadcast register more than 0.06 ns from the mean, or any register more
+than 0.2 ns from it, moves once to a clock net nearby whose loads
+arrive close to the mean, behind the same clock gate and below the
+fanout limit of 8; a move that leaves the register further from the
+mean is undone unless its old net has since filled. On the extracted
+layout the eco stage moves each write broadcast register more than
+0.07 ns from the mean to a leaf within 200 um whose registers arrive
+nearer the mean, where one has room.
 
 4 Paths at the macros
 =====================

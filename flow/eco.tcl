@@ -355,6 +355,71 @@ if {$mode eq "func"} {
     }
     puts "eco func: $broadcast_moves broadcast registers moved"
 
+    # A leaf whose broadcast registers still arrive late with no room
+    # nearby (in run 16, bank 0's write data bits 35 to 43, 0.15 ns after
+    # the mean) has its driver moved to another clock net within reach,
+    # behind the same gate and below the fanout limit, whose loads arrive
+    # earlier than the driver's input by about the lateness.
+    set times [register_arrivals]
+    set late_leaves {}
+    foreach name $broadcast {
+        set offset [expr {[dict get $times $name] - $mean}]
+        if {$offset > $broadcast_window} {
+            dict lappend late_leaves [[[$block findInst $name] findITerm CLK] getNet] $offset
+        }
+    }
+    set feeds {}
+    if {[dict size $late_leaves]} {
+        foreach net [$block getNets] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+            if {[fanout $net] >= 8} continue
+            set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+            if {$load eq ""} continue
+            set time [arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+            if {$time eq ""} continue
+            lassign [$driver getAvgXY] ok x y
+            dict set feeds [$net getName] [list $time $x $y [gate_above $net]]
+        }
+    }
+    set leaves_raised 0
+    dict for {leaf offsets} $late_leaves {
+        set late   [tcl::mathfunc::max {*}$offsets]
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set driver [$driver getInst]
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+        set input [[$driver findITerm A] getNet]
+        set now   [arrival [get_pins [$driver getName]/A]]
+        if {$now eq "" || [fanout $input] < 2} continue
+        set gate [gate_above $input]
+        lassign [[$driver findITerm A] getAvgXY] ok x y
+        set best      ""
+        set best_cost [expr {$late - 0.03}]
+        dict for {name entry} $feeds {
+            lassign $entry time feed_x feed_y feed_gate
+            if {$name eq [$input getName] || $name eq [$leaf getName] || $feed_gate ne $gate} continue
+            set distance [expr {(abs($feed_x - $x) + abs($feed_y - $y)) / double($dbu)}]
+            if {$distance > 2 * $leaf_reach} continue
+            set cost [expr {abs($late + $time - $now) + $distance / 10000.0}]
+            if {$cost < $best_cost} {
+                set best      $name
+                set best_cost $cost
+            }
+        }
+        if {$best eq ""} {
+            puts [format "eco func: leaf %s %+.3f ns late, no earlier clock net within reach" [$leaf getName] $late]
+            continue
+        }
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect [$block findNet $best]
+        dict set feeds $best [lreplace [dict get $feeds $best] 0 0 [lindex [dict get $feeds $best] 0]]
+        incr leaves_raised
+        puts [format "eco func: leaf %s %+.3f ns late, driver moved to %s (%.3f ns earlier)" [$leaf getName] $late $best \
+            [expr {$now - [lindex [dict get $feeds $best] 0]}]]
+    }
+    puts "eco func: $leaves_raised clock leaves moved"
+
     # --------------------------------------------------------
     # Macro clock taps
     # --------------------------------------------------------
@@ -387,6 +452,20 @@ if {$mode eq "func"} {
                 odb::dbNet_destroy $input
             }
             set action "delay cell removed"
+        } elseif {$error > $trim_tolerance && [string match clk_smp_tap_*_trunk_* [$above getName]]
+                  && [fanout $input] == 1 && [[[$above findITerm A] getNet] getFirstOutput] ne "NULL"} {
+            # Late with no delay cell: the last trunk repeater stands next to
+            # the driver (the line ends on the driver's place), so it is
+            # taken out and the driver takes the line one stage earlier
+            # (about 0.11 ns in run 16).
+            set source [[$above findITerm A] getNet]
+            set action "trunk repeater [$above getName] removed"
+            [$driver findITerm A] disconnect
+            [$driver findITerm A] connect $source
+            odb::dbInst_destroy $above
+            if {[llength [$input getITerms]] == 0} {
+                odb::dbNet_destroy $input
+            }
         } elseif {$error < -$trim_tolerance} {
             # The cell whose delay leaves the smallest error, if any improves it
             set best ""

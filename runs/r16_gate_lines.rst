@@ -1,0 +1,75 @@
+.. ==========================================================
+.. r16_gate_lines.rst    Run 16, clock gates off the register tree
+.. ==========================================================
+
+=============================================
+Run 16: Clock gates off the register tree
+=============================================
+
+Run 16 is ``make signoff NUM_THREADS=4 SIGNOFF_FLAGS=--record`` from an
+empty build in a clean checkout of commit ``52a8818``. Synthesis,
+floorplan and placement are unchanged from run 15 (its placed database
+is identical byte for byte), so the run tests the changes of that commit
+at the tree stage and after it.
+
+Cause
+=====
+
+Run 15 missed the insertion delay (2.816 ns of 2.7), the register
+spread (0.678 ns of 0.6) and ``func`` setup (-0.379 ns). The clock
+report on its tree stage (``5_cts.odb``, placement estimate) and on its
+routed layout (extracted slow-corner SPEF) showed where: the clock gates
+hung on the register tree, which balanced their input pins with the
+registers, so that each gate's own branch (gate and tree below it,
+about 0.75 ns) came on top. Moving gates up that tree after it was built
+gained little, because the upper nets lay far from the gates. The low
+band's taps gate reached its registers 0.384 ns after the mean on the
+estimate and 0.408 ns on the routed layout, and the worst setup path
+started behind it. The spare histories' gates followed at 0.21 to
+0.28 ns (estimate) and up to 0.37 ns (routed).
+
+Two further causes showed in the same run. The eco stage's electrical
+repair chose an ``sg13g2_buf_1`` as a fanout buffer that then drove
+319 fF once routed (0.80 ns slew, on the worst setup path), and the tree
+stage's undo of register moves put 9 to 12 loads on three buffers of the
+spare-history trees.
+
+Changes
+=======
+
+- The tree stage takes the clock gates off the register tree and drives
+  them from a second root buffer through five repeated lines, one a
+  region of at most 600 um, and eight group drivers
+  (``flow/cts.tcl``).
+- The repair after the tree puts delay cells ahead of each gate until
+  its registers arrive at the mean, overshooting by at most 0.04 ns
+  (``flow/cts_repair.tcl``). A register is no longer moved back onto a
+  net that has filled since.
+- The eco stage retrims the gates on the extracted layout, moves write
+  broadcast registers more than 0.07 ns from the mean to a better leaf
+  within reach, keeps ``sg13g2_buf_1`` out of its electrical repair and
+  repairs shift-mode hold with a margin of 0.1 ns (``flow/eco.tcl``).
+
+Tree stage
+==========
+
+The clock report on ``5_cts.odb`` (placement estimate, slow corner):
+
+====================================== =========== ===========
+Figure                                 Run 15      Run 16
+====================================== =========== ===========
+mean register arrival                  2.073 ns    2.011 ns
+insertion delay, max                   2.506 ns    2.314 ns
+register spread                        0.584 ns    0.432 ns
+broadcast registers from the mean      0.052 ns    0.030 ns
+clock gates' registers from the mean   -0.08 to    -0.062 to
+                                       +0.43 ns    +0.085 ns
+delay cells ahead of gates             0           117
+tree setup WNS, slow                   +0.304 ns   +0.315 ns
+tree hold WNS, fast                    +0.051 ns   +0.053 ns
+====================================== =========== ===========
+
+The SRAM clock pins stand 0.72 to 0.88 ns ahead of the mean on the
+estimate, as they did in run 15 (0.79 to 0.92 ns): the routed leaf nets
+move the mean about 0.25 ns more than the trunks, and the eco stage
+trims the taps on the extracted layout.
