@@ -73,3 +73,43 @@ The SRAM clock pins stand 0.72 to 0.88 ns ahead of the mean on the
 estimate, as they did in run 15 (0.79 to 0.92 ns): the routed leaf nets
 move the mean about 0.25 ns more than the trunks, and the eco stage
 trims the taps on the extracted layout.
+
+Routed layout
+=============
+
+Routing took 43.9 min of detailed routing with two antenna rounds, and
+ended with 0 router violations, 0 antenna nets and 0 global-routing
+overflow. Its own timing on the extracted layout (before the eco stage):
+``func`` setup +0.158 ns at the slow corner, hold +0.153 ns (slow) and
+-0.018 ns (fast); the worst SRAM input slew 0.452 ns of 0.5952 and the
+worst SRAM output load 38.3 fF of 64.
+
+The clock report on ``7_route.odb`` with its extracted slow-corner SPEF:
+
+====================================== =========== ===========
+Figure                                 Run 15      Run 16
+====================================== =========== ===========
+mean register arrival                  2.342 ns    2.252 ns
+insertion delay, max (limit 2.7)       2.816 ns    2.655 ns
+register spread (limit 0.6)            0.678 ns    0.587 ns
+broadcast registers from the mean      0.127 ns    0.150 ns
+(limit 0.1)
+SRAM clock offsets, error (limit 0.15) -0.036 to   +0.015 to
+                                       +0.001 ns   +0.153 ns
+hold and delay cell share (limit 8%)   0.79%       1.54%
+====================================== =========== ===========
+
+Run 15's figures are those of its final database; run 16's are before
+the eco stage, whose trims act on exactly these misses. Insertion and
+spread now pass on the routed layout, with 45 ps and 13 ps to spare. The
+latest register is ``u_bank_array.bank_word[7][26]``, a read data
+register behind no gate. Banks 2, 3, 6 and 7 stand 0.146 to 0.153 ns
+late of their offset and the eco stage of this commit could not yet make
+a tap earlier; bank 0's write data bits 35 to 43 arrive 0.150 ns after
+the mean, and no leaf within reach had room for them. Both led to
+commit ``25df9bc``.
+
+A trial of the eco stage of ``25df9bc`` on this routed database removed
+the last trunk repeater of taps 1 and 3 and moved the leaves of the late
+broadcast registers 0.070 to 0.083 ns earlier, by the timer's reading
+before the changed nets were routed again.
