@@ -24,7 +24,7 @@ of the specification unless the row says open.
 Each finding is listed below with the bench run, check or flow run that
 covers it. Bench runs are named by their plusargs (``test=NAME``), flow
 runs by their number in ``runs/runs.rst``, and figures are those of
-run 11.
+run 11 unless a row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -147,9 +147,10 @@ run 11.
      - Broadcast registers within 0.1 ns of the mean arrival. Delay cells
        on the nearest macro inputs are budgeted at 2% of cell area, within
        the 8%.
-     - sign-off ``slack`` in run 11 (``func`` hold +0.049 ns at the fast
-       corner), ``make clock-report`` in run 11 (broadcast registers within
-       0.086 ns, hold and delay cells 1.04%)
+     - sign-off ``slack`` in run 16 (bank input hold at the fast corner),
+       ``make clock-report`` in run 16: hold and delay cells 2.62%, but
+       broadcast registers up to 0.177 ns from the mean (open; the
+       leaves south of bank 0, ``runs/r16_gate_lines.rst``)
    * - S1
      - The shared FIFO reset changes signals at random times in a domain
        that still runs. ``rst_smp_n`` alone can fall just before a
@@ -206,15 +207,16 @@ run 11.
        strip for about 10,000 um2 of read data registers, steering and
        buffers per channel, about 65% before the macro-input delay cells.
      - medium
-     - Open. Either the channel halo is reduced (10 um leaves 80 um of
-       rows) or the channels are widened. In run 9 some read data
-       registers were placed beyond their channel, and 30 SRAM outputs
-       broke their 64 fF limit. The eco stage buffers such pins until
-       the placement keeps the registers in their channel. Run 11 still
-       has 7 SRAM outputs over 64 fF and 11 SRAM inputs over their slew
-       limit.
-     - ``make check-floorplan`` in CI, sign-off ``electrical`` in runs 9
-       and 11 (open)
+     - The channels keep their 100 um, and the read data registers, write
+       data buffers and tie cells of each bank are planned in its own
+       channel at placement (``flow/bank_channels.tcl``), with the SRAM
+       pin limits set to 75% of the kit's in the flow's views so that
+       placement, the tree and the eco stage repair against them.
+     - ``make check-floorplan`` in CI; SRAM pins within the kit's limits
+       in runs 15 and 16 (run 16: worst input slew 0.451 ns of 0.5952,
+       worst output load 38.3 fF of 64, flow report
+       ``7_eco_func_sram_pins.txt``; sign-off ``electrical`` in
+       ``runs/r16_gate_lines.rst``)
    * - D3
      - An ``adc_sync`` pulse inside an open slot breaks the timestamp
        sequence of the stored pairs, so the first-pair timestamp derived

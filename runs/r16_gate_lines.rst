@@ -7,7 +7,13 @@ Run 16: Clock gates off the register tree
 =============================================
 
 Run 16 is ``make signoff NUM_THREADS=4 SIGNOFF_FLAGS=--record`` from an
-empty build in a clean checkout of commit ``52a8818``. Synthesis,
+empty build in a clean checkout of commit ``52a8818``. The checkout was
+brought to commit ``25df9bc`` before the eco stage began, so that stage
+and the ones after it ran on that commit's files; the stages before it
+have the same inputs at both commits. The sign-off command was stopped
+as it began, because ``views/`` still held run 15's models, and ran
+again at commit ``9c62b1b``, which commits the Liberty models that run 16
+wrote; no stage ran again. Synthesis,
 floorplan and placement are unchanged from run 15 (its placed database
 is identical byte for byte), so the run tests the changes of that commit
 at the tree stage and after it.
@@ -113,3 +119,47 @@ A trial of the eco stage of ``25df9bc`` on this routed database removed
 the last trunk repeater of taps 1 and 3 and moved the leaves of the late
 broadcast registers 0.070 to 0.083 ns earlier, by the timer's reading
 before the changed nets were routed again.
+
+Eco stage and final database
+============================
+
+The eco stage trimmed 19 clock gates on the extracted layout (a buffer or
+a ``dlygate4sd1`` ahead of each early gate), took the last trunk repeater
+out of taps 1 and 3, and moved the drivers of three broadcast leaves to
+clock nets that the timer read 0.070 to 0.083 ns earlier; five more late
+leaves found no such net within 400 um. No broadcast register found a
+leaf with room within 200 um.
+
+================================ =========== ===========
+Figure                           Run 15      Run 16
+================================ =========== ===========
+eco func, cells added            59          69
+eco shift, cells added           231         470
+eco func, stage                  11.4 min    20.6 min
+func setup, slow (flow)          -0.379 ns   +0.066 ns
+func hold, fast (flow)           +0.129 ns   +0.094 ns
+shift hold, fast (flow)          -0.012 ns   +0.084 ns
+worst SRAM input slew            0.461 ns    0.451 ns
+worst SRAM output load           39.6 fF     38.3 fF
+================================ =========== ===========
+
+The flow's figures are those of ``make views`` on the final database,
+one session a corner and mode.
+
+The clock report on the final database with its extracted SPEF
+(``make clock-report`` figures, slow corner; the fast corner is
+measured but not judged)::
+
+    mean register arrival, ns                 2.256
+    insertion delay, max, ns                  2.646     <= 2.7  pass
+    register spread, ns                       0.568     <= 0.6  pass
+    macro offsets, error                 +0.007 to +0.077   <= 0.15  pass
+    broadcast offset from mean, max, ns       0.177     <= 0.1  FAIL
+        -0.018 to +0.177 ns, furthest u_bank_array.g_bank[0].u_sram.write_data[37]
+    hold and delay cell share, %              2.622      < 8.0  pass
+
+The broadcast leaf moves made bank 0's late leaf later once routed
+(0.150 ns before the eco stage, 0.177 ns after it): the timer's reading
+before rerouting did not see the longer wire to the new net. The miss is
+the routed wire of the leaves in the channel south of bank 0, which the
+placement estimate puts at the mean; it stays open.
