@@ -29,6 +29,29 @@ foreach net {VDD VSS} {
 }
 
 # ------------------------------------------------------------
+# Unique names
+# ------------------------------------------------------------
+
+# insert_buffer numbers the buffer and the net that it is given from one
+# counter, so a net can take the name of another cell (in run 16, 41 nets
+# behind the clock gates' delay cells). A netlist may not use one name
+# for a net and a cell, and sign-off's parasitics check then found 30 of
+# those nets without parasitics. Such a net is renamed here.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set new ${name}_net
+    set suffix 0
+    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+        set new ${name}_net_[incr suffix]
+    }
+    $net rename $new
+    incr renamed
+}
+puts "finish: $renamed nets renamed that shared a cell's name"
+
+# ------------------------------------------------------------
 # Final database, DEF and netlist
 # ------------------------------------------------------------
 
@@ -45,4 +68,5 @@ foreach inst [$block getInsts] {
 set file [open $out_dir/reports/finish.txt w]
 puts $file [format "%-24s %10d" "filler cells" $fill_count]
 puts $file [format "%-24s %10d" "instances"    [llength [$block getInsts]]]
+puts $file [format "%-24s %10d" "nets renamed" $renamed]
 close $file
