@@ -7,16 +7,19 @@ Run 16: Clock gates off the register tree
 =============================================
 
 Run 16 is ``make signoff NUM_THREADS=4 SIGNOFF_FLAGS=--record`` from an
-empty build in a clean checkout of commit ``52a8818``. The checkout was
-brought to commit ``25df9bc`` before the eco stage began, so that stage
-and the ones after it ran on that commit's files; the stages before it
-have the same inputs at both commits. The sign-off command was stopped
-as it began, because ``views/`` still held run 15's models, and ran
-again at commit ``9c62b1b``, which commits the Liberty models that run 16
-wrote; no stage ran again. Synthesis,
-floorplan and placement are unchanged from run 15 (its placed database
-is identical byte for byte), so the run tests the changes of that commit
-at the tree stage and after it.
+empty build in a clean checkout that began at commit ``52a8818``. The
+checkout was brought to commit ``25df9bc`` before the eco stage began,
+so that stage ran on that commit's files, and to ``79ef5b9`` before the
+finish stage ran again with its net renaming (below); the stages before
+each have the same inputs at the earlier commits. Sign-off was started
+three times on the same database and stopped twice: first because
+``views/`` still held run 15's models, then because its ``parasitics``
+check found nets named like cells and ``rebuilt`` found the committed
+models older than the renaming. The run that counts is the third, at
+commit ``971caa4``, which commits the models that run 16 wrote after the
+renaming. Synthesis, floorplan and placement are unchanged from run 15
+(its placed database is identical byte for byte), so the run tests the
+changes at the tree stage and after it.
 
 Cause
 =====
@@ -163,3 +166,55 @@ The broadcast leaf moves made bank 0's late leaf later once routed
 before rerouting did not see the longer wire to the new net. The miss is
 the routed wire of the leaves in the channel south of bank 0, which the
 placement estimate puts at the mean; it stays open.
+
+Finish stage
+============
+
+``insert_buffer`` numbers the buffer and the net that it is given from
+one counter, so 41 nets behind the clock gates' delay cells took the
+names of other delay cells. A netlist may not use one name for a net and
+a cell, and the second sign-off attempt failed ``parasitics`` with 30 of
+those nets unannotated. The finish stage now renames such a net
+(``finish: 41 nets renamed``), and the models that the views stage then
+wrote differ from the ones before by up to 16 ps on ``scan_in`` setup.
+The names given at the tree and eco stages are still the cause; they were
+left, since a change there would have rebuilt the tree.
+
+Sign-off
+========
+
+``signoff run signoff/alehoof_acq.toml -j 8 --record`` at commit
+``971caa4``::
+
+    SIGNOFF PASS alehoof_acq: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+``lock`` is not applicable in the clean checkout, which has no locked
+limits beside it to compare with. The recorded figures
+(``runs/signoff.csv``) give setup slack +0.060 ns and hold slack
++0.083 ns over both modes and corners, 734,710 um2 of standard cells,
+63.65 mW and 2.73 m of wire. ``drc`` passed in 1,678 s.
+
+The worst paths of the flow's own timing on the final database (one
+session a mode and corner, extracted SPEF)::
+
+    func  setup slow  +0.06 ns  u_interp_lo.g_pair[1].g_two.sample_far[3] -> u_interp_lo.pair_even[35]
+    func  hold  fast  +0.09 ns  pend_coef_lo[52] -> u_interp_lo.coef[41]
+    shift setup slow +24.71 ns  rd_ready -> rd_data[17]
+    shift hold  fast  +0.08 ns  rd_data[27] -> scan_out[7]
+
+Own scripts
+===========
+
+``make own-checks`` followed the sign-off run on the final database. The
+clock report fails on the broadcast offset alone (0.177 ns, limit 0.1),
+as measured above. Because the recipe stops at that failure, its
+second and third passes (``scan_clk`` in shift mode, and the fast
+corner) did not run; the fast-corner figures in the skew schedule come
+from the same script run directly on the same database and SPEF. The
+other scripts passed: scan shift through all eight chains (1,670 shift
+cycles), four-state simulation, capture latency (3 and 4 cycles, limit
+5) and the floorplan check. Each bad-input run failed as it must: the
+clock report with bank 0's clock pin on a register leaf, the scan shift
+with two chain links swapped, the four-state simulation with
+``hresetn`` never asserted and the floorplan check with a rotated bank
+and a moved pin.

@@ -8,24 +8,24 @@ Alehoof-ACQ is the segmented acquisition memory and band recombiner of one chann
 
 ![Routed layout of alehoof_acq](doc/img/routed.png)
 
-The picture shows the routed design of run 15 (`runs/runs.rst`): the two bank columns with their planned channels, the descriptor SRAM at the south-east corner, and the logic in the south band and the east column.
+The picture shows the routed design of run 16 (`runs/runs.rst`): the two bank columns with their planned channels, the descriptor SRAM at the south-east corner, and the logic in the south band and the east column.
 
 ## Targets
 
-The block is **not signed off**. The table gives each target against two runs (`runs/runs.rst`). Run 15 is the last whole build with a sign-off run: built from an empty build on the files of commit `ee5a125` and signed off at commit `4da53a3`, which adds only the views that the run wrote (`runs/r15_release.rst`). Run 16 is an empty build at commit `52a8818`, which takes the clock gates off the register tree; its column gives the routed layout before the eco stage (extracted slow-corner SPEF), and its eco stage, views and sign-off have not been run at the time of writing (`runs/r16_gate_lines.rst`).
+Sign-off passes: `signoff run` gave **SIGNOFF PASS** for run 16 (`runs/r16_gate_lines.rst`) at commit `971caa4`, an empty build in a clean checkout whose stages ran on the files of commit `79ef5b9` (the stages before the eco and finish stages have the same inputs at `52a8818`, where the run began); `971caa4` adds only the pending list and the views that the run wrote. One own target stays open: the write broadcast registers of bank 0 stand 0.177 ns from the mean clock arrival (limit 0.1), so the block is not released. Own scripts ran on the final database with its extracted SPEF.
 
-| Target | Limit | Run 15, final | Run 16, routed before eco | Source |
-|---|---|---|---|---|
-| `clk_smp` insertion delay, every sink, offsets included | at most 2.7 ns | 2.816 ns (missed) | 2.655 ns | `make clock-report` |
-| spread of registers without an offset | within 0.6 ns | 0.678 ns (missed) | 0.587 ns | `make clock-report` |
-| each scheduled offset (SRAM clock pins at -1.0 ns), slow corner | within 150 ps | worst error 36 ps | worst error 153 ps (missed, before the tap trim) | `make clock-report` |
-| broadcast registers from the mean arrival | within 0.1 ns | 0.127 ns (missed) | 0.150 ns (missed, before the eco moves) | `make clock-report` |
-| hold buffers and delay cells | under 8% of cell area | 0.79% (5,723 um2) | 1.54% (11,213 um2) | `make clock-report` |
-| SRAM pin slew and load | kit Liberty limits | 0.461 ns of 0.5952, 39.6 fF of 64 | 0.452 ns of 0.5952, 38.3 fF of 64 | `signoff run` (electrical); flow report for run 16 |
-| setup and hold, `func`, slow and fast corners | not negative | setup -0.379 ns (8 endpoints), hold met | setup +0.158 ns, hold -0.018 ns (fast, before eco repair) | `signoff run` (slack); flow report for run 16 |
-| setup and hold, `shift`, slow and fast corners | not negative | hold -0.012 ns (1 endpoint) | not measured | `signoff run` (slack) |
-| RTL against the final netlist | every register paired | passed, 0 differences | not run | `signoff run` (rtl) |
-| sign-off in both modes at both corners | SIGNOFF PASS | not passed: `slack` fails, `electrical` open, and the run ended before `drc` reported (no verdict written; DRC unchecked for run 15) | not run | `signoff run` |
+| Target | Limit | Run 16 | Source |
+|---|---|---|---|
+| `clk_smp` insertion delay, every sink, offsets included | at most 2.7 ns | 2.646 ns | `make clock-report` |
+| spread of registers without an offset | within 0.6 ns | 0.568 ns | `make clock-report` |
+| each scheduled offset (SRAM clock pins at -1.0 ns), slow corner | within 150 ps | worst error 77 ps | `make clock-report` |
+| broadcast registers from the mean arrival | within 0.1 ns | 0.177 ns (missed) | `make clock-report` |
+| hold buffers and delay cells | under 8% of cell area | 2.62% (19,263 um2) | `make clock-report` |
+| SRAM pin slew and load | kit Liberty limits | 0.451 ns of 0.5952, 38.3 fF of 64 | `signoff run` (electrical); flow report |
+| setup and hold, `func`, slow and fast corners | not negative | met: worst setup +0.06 ns (slow), hold +0.09 ns (fast) | `signoff run` (slack); figures from the flow's final timing |
+| setup and hold, `shift`, slow and fast corners | not negative | met: worst hold +0.083 ns (fast) | `signoff run` (slack) |
+| RTL against the final netlist | every register paired | passed | `signoff run` (rtl) |
+| sign-off in both modes at both corners | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, `drc` and `lvs` among them) | `signoff run` |
 
 ## Build and test
 
@@ -51,13 +51,13 @@ The flow stages are `synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `route`
 | testbench, coverage and mutants in CI | closed; survivors explained in `tb/README.rst` |
 | synthesis (arrays mapped first, every flip-flop kept), scan, fixed outline, power grid | closed |
 | placement with planned bank channels | closed (0 overflow) |
-| clock tree and skew schedule | open: in run 16 the gates hang on lines of their own from the root, and insertion (2.655 ns) and spread (0.587 ns) pass on the routed layout; the SRAM offsets of banks 2, 3, 6 and 7 (up to 153 ps late) and the broadcast offset (0.150 ns) wait for the eco stage's trims of commit `25df9bc`, which have been tried on the routed database but not yet carried through |
-| routing, eco stage, GDS and hand-off views | routing closed in run 16 (0 violations, 0 antenna nets); the committed LEF and Liberty under `views/` are still run 15's |
-| `func` / `shift` timing | open: run 15 setup -0.379 ns and shift hold -0.012 ns; run 16 routed setup +0.158 ns before the eco stage |
-| `electrical` | open: run 15 had three gated clock buffers over the fanout limit of 8 (cause removed in `52a8818`) and one repair buffer at 319 fF of 300 (the eco repair no longer uses `sg13g2_buf_1`); not yet measured by sign-off on run 16 |
+| clock tree and skew schedule | closed but for the broadcast offset: the clock gates hang on lines of their own from the root, and insertion, spread and every SRAM offset pass; the write broadcast registers of bank 0 stand 0.177 ns from the mean (limit 0.1) |
+| routing, eco stage, GDS and hand-off views | closed; routing, antenna and LVS clean; LEF and Liberty of run 16 committed under `views/` |
+| `func` / `shift` timing | closed: setup +0.060 ns and hold +0.083 ns over both modes and corners (`runs/signoff.csv`) |
+| `electrical` | closed: every slew, capacitance and fanout limit met, SRAM pins included |
 | `rtl`, `equiv`, `crossings` | closed |
 
-Runs 12 to 15 (`runs/`) took the design from run 11 to run 15's state: the rtl check passes after the synthesis fix and the removal of constant and copied register bits (run 12), the read data registers, write data buffers and shared tie cells are planned in the channels, so that no SRAM pin is over its limit (runs 12 and 14), routing keeps off the SRAMs' own metals (run 13), and the eco stage trims the macro taps on extracted parasitics (run 15). Run 16 took the clock gates off the register tree, which closed insertion and spread on the routed layout. Every open item stands in `signoff/pending`. No release was made, since sign-off did not pass.
+Runs 12 to 15 (`runs/`) took the design from run 11 to run 15's state: the rtl check passes after the synthesis fix and the removal of constant and copied register bits (run 12), the read data registers, write data buffers and shared tie cells are planned in the channels, so that no SRAM pin is over its limit (runs 12 and 14), routing keeps off the SRAMs' own metals (run 13), and the eco stage trims the macro taps on extracted parasitics (run 15). Run 16 took the clock gates off the register tree and trims them to the mean, which closed insertion, spread, setup and the clock fanout limit, and sign-off passed. The broadcast offset stays in `signoff/pending` with its figure and cause. No release was made: the own clock report still fails on it, so `signoff run ... --release` was not taken as a release.
 
 Synthesis gives 31,513 logic cells (5,085 registers) against the planned 31,000. The locked `cells = 62000` is a ceiling for the size check, which passes.
 
