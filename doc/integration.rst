@@ -19,12 +19,17 @@ are reached over AHB-Lite at the north edge, and scan uses the south
 edge. The behaviour at the ports and registers is defined in the
 interface description.
 
-The figures in this document come from run 11 (``runs/r11_eco.rst``). In
-that run the block meets setup and hold in both modes at both corners
-(``func`` setup +0.262 ns at the slow corner, ``func`` hold +0.049 ns and
-``shift`` hold +0.007 ns at the fast corner), but it is not signed off:
-the SRAM pin slew and capacitance limits and the RTL comparison are open
-(``signoff/pending``).
+The figures in this document come from run 11 (``runs/r11_eco.rst``)
+and have not yet been taken again from run 16 (``runs/r16_gate_lines.rst``),
+the run that passes sign-off and whose views are committed under
+``views/``. Run 16 differs at the clock tree: the clock gates hang on
+lines of their own from the root, the mean ``clk_smp`` register arrival
+is 2.256 ns at the slow corner and 0.998 ns at the fast corner (run 11:
+2.397 and 1.057 ns), and every SRAM clock pin is within 77 ps of its
+scheduled offset (Alehoof-ACQ Skew Schedule, section 2). Its sign-off
+gives setup +0.060 ns and hold +0.083 ns over both modes and corners and
+63.65 mW at the typical corner. Section 5's table and the drop figures
+below are run 11's.
 
 2 Hand-off views
 ================
