@@ -188,7 +188,13 @@ Sign-off
 
     SIGNOFF PASS alehoof_acq: 29 passed; not applicable: lock, frozen, levels, faults, record
 
-``lock`` is not applicable in the clean checkout, which has no locked
+``signoff run signoff/alehoof_acq.toml --release -j 8`` on the same
+database and commit then gave::
+
+    SIGNOFF PASS alehoof_acq: 30 passed; not applicable: lock, frozen, levels, faults
+
+with the note that the kit's extra rules were not run for a release of
+over 10,000 cells. ``lock`` is not applicable in the clean checkout, which has no locked
 limits beside it to compare with. The recorded figures
 (``runs/signoff.csv``) give setup slack +0.060 ns and hold slack
 +0.083 ns over both modes and corners, 734,710 um2 of standard cells,

@@ -57,9 +57,13 @@ The flow stages are `synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `route`
 | `electrical` | closed: every slew, capacitance and fanout limit met, SRAM pins included |
 | `rtl`, `equiv`, `crossings` | closed |
 
-Runs 12 to 15 (`runs/`) took the design from run 11 to run 15's state: the rtl check passes after the synthesis fix and the removal of constant and copied register bits (run 12), the read data registers, write data buffers and shared tie cells are planned in the channels, so that no SRAM pin is over its limit (runs 12 and 14), routing keeps off the SRAMs' own metals (run 13), and the eco stage trims the macro taps on extracted parasitics (run 15). Run 16 took the clock gates off the register tree and trims them to the mean, which closed insertion, spread, setup and the clock fanout limit, and sign-off passed. The broadcast offset stays in `signoff/pending` with its figure and cause. No release was made: the own clock report still fails on it, so `signoff run ... --release` was not taken as a release.
+Runs 12 to 15 (`runs/`) took the design from run 11 to run 15's state: the rtl check passes after the synthesis fix and the removal of constant and copied register bits (run 12), the read data registers, write data buffers and shared tie cells are planned in the channels, so that no SRAM pin is over its limit (runs 12 and 14), routing keeps off the SRAMs' own metals (run 13), and the eco stage trims the macro taps on extracted parasitics (run 15). Run 16 took the clock gates off the register tree and trims them to the mean, which closed insertion, spread, setup and the clock fanout limit, and sign-off passed. The broadcast offset stays in `signoff/pending` with its figure and cause. The broadcast offset was attempted three times (run 15's tree-stage moves, 0.127 ns; run 16's gate lines, 0.150 ns before the eco stage; run 16's eco leaf moves, 0.177 ns), each recorded with its cause.
 
 Synthesis gives 31,513 logic cells (5,085 registers) against the planned 31,000. The locked `cells = 62000` is a ceiling for the size check, which passes.
+
+## Release 1.0
+
+Release 1.0 is commit `971caa4`, signed off by run 16 (`runs/r16_gate_lines.rst`): `make signoff` from an empty build in a clean checkout gave SIGNOFF PASS (29 checks), and `signoff run signoff/alehoof_acq.toml --release` on the same database gave **SIGNOFF PASS** (30 checks; `lock` not applicable in the clean checkout, and the kit's extra DRC rules not run, as for any release over 10,000 cells). One own target stays open: the write broadcast registers of bank 0 stand 0.177 ns from the mean `clk_smp` arrival against 0.1 ns, because their leaves in the channel south of bank 0 route across the bank, which the tree stage's placement estimate does not see (`signoff/pending`). Later commits change only the records and documents.
 
 ## RTL freeze
 
