@@ -54,7 +54,7 @@ export PDN_INPUT
 
 OPENROAD := openroad -no_init -exit
 
-.PHONY: all synth scan floorplan pdn place check-floorplan check-floorplan-bad early clean FORCE
+.PHONY: all synth scan floorplan pdn place check-floorplan check-floorplan-bad antenna-strict antenna-strict-bad early clean FORCE
 all: place
 
 # ------------------------------------------------------------
@@ -389,6 +389,21 @@ check-floorplan-bad: $(OUT)/4_place.odb
 	    echo "check-floorplan-bad: the check failed the bad floorplan, as it must"; \
 	fi
 
+# The final GDS against a copy of the kit's antenna deck that counts a
+# diode only at the layers that already join it (scripts/antenna_strict.sh).
+# With the top's antenna diodes taken out, the check must fail.
+antenna-strict: $(OUT)/8_final.gds
+	scripts/antenna_strict.sh $(OUT)/8_final.gds $(OUT)/antenna_strict $(NUM_THREADS) 2>&1 \
+	    | tee $(LOGS)/antenna_strict.log
+
+antenna-strict-bad: $(OUT)/8_final.gds
+	@if scripts/antenna_strict.sh $(OUT)/8_final.gds $(OUT)/bad/antenna_strict $(NUM_THREADS) no-diodes 2>&1 \
+	    | tee $(LOGS)/antenna_strict_bad.log; then \
+	    echo "antenna-strict-bad: the check passed a layout without antenna diodes"; exit 1; \
+	else \
+	    echo "antenna-strict-bad: the check failed the layout without antenna diodes, as it must"; \
+	fi
+
 early: $(OUT)/4_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/4_place.odb
 
@@ -420,6 +435,7 @@ own-checks: $(OUT)/8_final.odb
 	$(MAKE) fourstate fourstate-bad || status=1; \
 	scripts/capture_latency.sh 2>&1 | tee $(LOGS)/capture_latency.log || status=1; \
 	$(MAKE) check-floorplan check-floorplan-bad || status=1; \
+	$(MAKE) antenna-strict antenna-strict-bad || status=1; \
 	exit $$status
 
 clean:

@@ -414,10 +414,87 @@ if {[llength $gate_pins]} {
 }
 
 # ------------------------------------------------------------
+# Write data taps
+# ------------------------------------------------------------
+
+# The write data registers drive every bank's A_DIN through the write
+# buffers and stand within 0.1 ns of the mean register arrival (finding
+# B3). Synthesis keeps one copy of them, in a row 540 um long along bank
+# 0's south edge, west of the spine, where the register tree's branch
+# points lie across a bank or far to the east: in runs 15 to 17 they
+# arrived up to 0.13 to 0.18 ns after the mean once routed, and four
+# attempts inside the register tree did not bring them within the limit
+# (runs/r17_bank_crossings.rst). They therefore leave the register tree
+# as the clock gates do: each region of at most wtap_size um gets a line
+# from the gate lines' root and a tap buffer at its middle with a tree of
+# its own below it, and the repair stage and the eco stage put delay
+# cells ahead of the tap buffer until its registers arrive at the mean,
+# on the estimate and then on the extracted layout.
+set wtap_size 300.0
+
+# Registers in the fan-in of a pin, through combinational cells
+proc fanin_registers {iterm depth found_var} {
+    upvar $found_var found
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $depth > 16} return
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst   [$driver getInst]
+        set master [$inst getMaster]
+        if {[dict exists $found [$inst getName]]} continue
+        dict set found [$inst getName] [expr {[$master isSequential] && ![$master isBlock]}]
+        if {[$master isSequential] || [$master isBlock]} continue
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                fanin_registers $input [expr {$depth + 1}] found
+            }
+        }
+    }
+}
+
+set visited {}
+foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} continue
+    foreach iterm [$inst getITerms] {
+        if {[string match A_DIN* [[$iterm getMTerm] getName]]} {
+            fanin_registers $iterm 0 visited
+        }
+    }
+}
+set wtap_pins {}
+foreach iterm [$register_net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && [dict exists $visited $name] && [dict get $visited $name]} {
+        lappend wtap_pins [list $iterm {*}[pin_xy $iterm]]
+    }
+}
+set wtap_nets {}
+if {[llength $wtap_pins]} {
+    if {![info exists gate_root]} {
+        set gate_root [add_buffer clk_smp_gates $trunk_cell [expr {$root_x + 4.0}] [expr {$root_y + 6.0}] $smp_root]
+    }
+    foreach region [halve $wtap_pins [llength $wtap_pins] $wtap_size] {
+        set index [llength $wtap_nets]
+        lassign [centre $region] x y
+        set path [list [list $root_x $root_y] [list $root_x $line_y] [list $x $line_y] [list $x $y]]
+        set net  [add_buffer_path clk_smp_wtap_${index}_trunk $trunk_cell $path $gate_step $gate_root]
+        set output [add_buffer clk_smp_wtap_${index}_driver sg13g2_buf_8 $x $y $net]
+        foreach item $region {
+            reconnect [lindex $item 0] $output
+        }
+        lappend wtap_nets $output
+        puts [format "cts: write data tap %d at %.0f %.0f um, %d registers" $index $x $y [llength $region]]
+    }
+}
+if {[info exists gate_root] && [fanout $gate_root] > 8} {
+    error "cts: [$gate_root getName] drives [fanout $gate_root] lines, more than 8"
+}
+
+# ------------------------------------------------------------
 # Register trees
 # ------------------------------------------------------------
 
-set tree_nets [list $register_net [dict get $clock_roots hclk] [dict get $clock_roots clk_rd]]
+set tree_nets [list $register_net [dict get $clock_roots hclk] [dict get $clock_roots clk_rd] {*}$wtap_nets]
 foreach inst [$block getInsts] {
     if {[string match *gcp* [[$inst getMaster] getName]]} {
         lappend tree_nets [[$inst findITerm GCLK] getNet]

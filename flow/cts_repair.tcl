@@ -125,15 +125,19 @@ proc fanout {net} {
 # Gated branches
 # ------------------------------------------------------------
 
-# The tree stage drives each clock gate from a line off the trunk that
-# arrives early. Delay cells go in ahead of each gate while its registers
-# arrive early of the mean register arrival by more than about half the
-# smallest cell's delay, as at the macro taps. A gate that arrives late has
-# no earlier source and is reported.
+# The tree stage drives each clock gate and each write data tap from a
+# line off the trunk that arrives early. Delay cells go in ahead of each
+# gate or tap while its registers arrive early of the mean register
+# arrival by more than about half the smallest cell's delay, as at the
+# macro taps. One that arrives late has no earlier source and is
+# reported.
+proc clock_input {inst} {
+    return [$inst findITerm [expr {[string match *gcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
 set gates {}
 foreach inst [$block getInsts] {
-    if {[string match *gcp* [[$inst getMaster] getName]]} {
-        set below [registers_below [[$inst findITerm GCLK] getNet]]
+    if {[string match *gcp* [[$inst getMaster] getName]] || [string match clk_smp_wtap_*_driver [$inst getName]]} {
+        set below [registers_below [[$inst getFirstOutput] getNet]]
         if {[llength $below]} {
             dict set gates [$inst getName] $below
         }
@@ -165,7 +169,7 @@ for {set round 0} {$round < 16} {incr round} {
         }
         if {$master eq ""} continue
         set gate  [$block findInst $name]
-        set clock [$gate findITerm CLK]
+        set clock [clock_input $gate]
         lassign [$gate getLocation] x y
         insert_buffer -buffer_cell $master \
             -net         [get_nets [[$clock getNet] getName]] \
@@ -178,6 +182,26 @@ for {set round 0} {$round < 16} {incr round} {
     }
     if {!$changed} break
     estimate_parasitics -placement
+}
+
+# A write data tap's registers stand within 0.1 ns of the mean (finding
+# B3), closer than the smallest delay cell's step, so each tap driver
+# then takes the size that brings its registers nearest the mean.
+set tap_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+dict for {name below} $gates {
+    if {![string match clk_smp_wtap_*_driver $name]} continue
+    set errors {}
+    foreach master $tap_sizes {
+        replace_cell [get_cells $name] $master
+        estimate_parasitics -placement
+        set times [register_arrivals]
+        dict set errors $master [expr {[mean [lmap register $below {dict get $times $register}]] - [mean [dict values $times]]}]
+    }
+    set best [lindex [lsort -real -index 1 [lmap {master error} $errors {list $master [expr {abs($error)}]}]] 0 0]
+    replace_cell [get_cells $name] $best
+    estimate_parasitics -placement
+    puts [format "cts_repair: %s as %s, %+.3f ns from the mean (%s)" $name $best [dict get $errors $best] \
+        [join [lmap {master error} $errors {format "%s %+.3f" $master $error}] ", "]]
 }
 
 set times [register_arrivals]
@@ -442,7 +466,7 @@ set rule    [$block findNonDefaultRule clock_trunk]
 set trunks  0
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [regexp {^clk_smp_(root|south|spine|gates|g?tap_\d+_trunk)} [[$driver getInst] getName]]} {
+    if {$driver ne "NULL" && [regexp {^clk_smp_(root|south|spine|gates|[gw]?tap_\d+_trunk)} [[$driver getInst] getName]]} {
         $net setNonDefaultRule $rule
         incr trunks
     }

@@ -185,23 +185,25 @@ if {$mode eq "func"} {
     # Clock gates
     # --------------------------------------------------------
 
-    # The tree stage set the delay ahead of each clock gate on estimated
-    # wire. Each gate whose registers arrive more than the tolerance from
-    # the mean on the extracted layout gets the one change among adding a
-    # delay cell, changing the one ahead of it or taking that out, that
-    # leaves the smallest error.
+    # The tree stage set the delay ahead of each clock gate and write data
+    # tap on estimated wire. Each whose registers arrive more than the
+    # tolerance from the mean on the extracted layout gets the one change
+    # among adding a delay cell, changing the one ahead of it or taking
+    # that out, that leaves the smallest error.
     set times [register_arrivals]
     set mean  [mean [dict values $times]]
     set gate_trim 0
     foreach gate [$block getInsts] {
-        if {![string match *gcp* [[$gate getMaster] getName]]} continue
-        set below [registers_below [[$gate findITerm GCLK] getNet]]
+        set is_gate [string match *gcp* [[$gate getMaster] getName]]
+        if {!$is_gate && ![string match clk_smp_wtap_*_driver [$gate getName]]} continue
+        set pin   [expr {$is_gate ? "CLK" : "A"}]
+        set below [registers_below [[$gate getFirstOutput] getNet]]
         set below [lmap name $below {expr {[dict exists $times $name] ? $name : [continue]}}]
         if {![llength $below]} continue
         set error [expr {[mean [lmap name $below {dict get $times $name}]] - $mean}]
         set action "kept"
         if {abs($error) > $trim_tolerance} {
-            set clock  [$gate findITerm CLK]
+            set clock  [$gate findITerm $pin]
             set input  [$clock getNet]
             set above  [[$input getFirstOutput] getInst]
             set current 0.0
@@ -233,7 +235,7 @@ if {$mode eq "func"} {
                     lassign [$gate getLocation] x y
                     insert_buffer -buffer_cell $cell \
                         -net         [get_nets [$input getName]] \
-                        -load_pins   [get_pins [$gate getName]/CLK] \
+                        -load_pins   [get_pins [$gate getName]/$pin] \
                         -location    [list [expr {double($x) / $dbu - 4.0}] [expr {double($y) / $dbu}]] \
                         -buffer_name clk_smp_gate_trim \
                         -net_name    clk_smp_gate_trim_net
@@ -263,6 +265,27 @@ if {$mode eq "func"} {
         puts "eco func: gate [lindex $tap_trims end]"
     }
     puts "eco func: $gate_trim clock gates trimmed"
+
+    # Each write data tap driver then takes the size that brings its
+    # registers nearest the mean, as at the tree stage. A resize keeps the
+    # extracted wires, so the timer reads it as routed.
+    foreach gate [$block getInsts] {
+        set name [$gate getName]
+        if {![string match clk_smp_wtap_*_driver $name]} continue
+        set below  [registers_below [[$gate getFirstOutput] getNet]]
+        set errors {}
+        foreach master {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+            replace_cell [get_cells $name] $master
+            set times [register_arrivals]
+            set below [lmap register $below {expr {[dict exists $times $register] ? $register : [continue]}}]
+            dict set errors $master [expr {[mean [lmap register $below {dict get $times $register}]] - [mean [dict values $times]]}]
+        }
+        set best [lindex [lsort -real -index 1 [lmap {master error} $errors {list $master [expr {abs($error)}]}]] 0 0]
+        replace_cell [get_cells $name] $best
+        lappend tap_trims [format "%-50s %+7.3f ns  sized %s" $name [dict get $errors $best] $best]
+        puts [format "eco func: tap %s as %s, %+.3f ns from the mean (%s)" $name $best [dict get $errors $best] \
+            [join [lmap {master error} $errors {format "%s %+.3f" $master $error}] ", "]]
+    }
 
     # --------------------------------------------------------
     # Write broadcast registers
