@@ -185,18 +185,17 @@ if {$mode eq "func"} {
     # Clock gates
     # --------------------------------------------------------
 
-    # The tree stage set the delay ahead of each clock gate and write data
-    # tap on estimated wire. Each whose registers arrive more than the
-    # tolerance from the mean on the extracted layout gets the one change
-    # among adding a delay cell, changing the one ahead of it or taking
-    # that out, that leaves the smallest error.
+    # The tree stage set the delay ahead of each clock gate on estimated
+    # wire. Each gate whose registers arrive more than the tolerance from
+    # the mean on the extracted layout gets the one change among adding a
+    # delay cell, changing the one ahead of it or taking that out, that
+    # leaves the smallest error.
     set times [register_arrivals]
     set mean  [mean [dict values $times]]
     set gate_trim 0
     foreach gate [$block getInsts] {
-        set is_gate [string match *gcp* [[$gate getMaster] getName]]
-        if {!$is_gate && ![string match clk_smp_wtap_*_driver [$gate getName]]} continue
-        set pin   [expr {$is_gate ? "CLK" : "A"}]
+        if {![string match *gcp* [[$gate getMaster] getName]]} continue
+        set pin   CLK
         set below [registers_below [[$gate getFirstOutput] getNet]]
         set below [lmap name $below {expr {[dict exists $times $name] ? $name : [continue]}}]
         if {![llength $below]} continue
@@ -266,25 +265,60 @@ if {$mode eq "func"} {
     }
     puts "eco func: $gate_trim clock gates trimmed"
 
-    # Each write data tap driver then takes the size that brings its
-    # registers nearest the mean, as at the tree stage. A resize keeps the
-    # extracted wires, so the timer reads it as routed.
-    foreach gate [$block getInsts] {
-        set name [$gate getName]
-        if {![string match clk_smp_wtap_*_driver $name]} continue
-        set below  [registers_below [[$gate getFirstOutput] getNet]]
+    # --------------------------------------------------------
+    # Write data taps
+    # --------------------------------------------------------
+
+    # The write data registers stand within 0.1 ns of the mean (finding
+    # B3), and a delay cell's delay here follows its load: in run 18 a
+    # buf_1 changed to a dlygate4sd1 ahead of a tap's buf_16 added 0.10 ns,
+    # not the 0.20 ns of the gates' table. Each tap is therefore trimmed
+    # by measurement: the delay cell next ahead of its buffer (one is put
+    # in if there is none) takes the master, and then the tap buffer the
+    # size, that brings the tap's registers nearest the mean. A changed
+    # master keeps the extracted wires, so the timer reads it as routed.
+    proc tap_error {below} {
+        set times [register_arrivals]
+        set below [lmap register $below {expr {[dict exists $times $register] ? $register : [continue]}}]
+        return [expr {[mean [lmap register $below {dict get $times $register}]] - [mean [dict values $times]]}]
+    }
+    proc best_master {cell masters below} {
         set errors {}
-        foreach master {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
-            replace_cell [get_cells $name] $master
-            set times [register_arrivals]
-            set below [lmap register $below {expr {[dict exists $times $register] ? $register : [continue]}}]
-            dict set errors $master [expr {[mean [lmap register $below {dict get $times $register}]] - [mean [dict values $times]]}]
+        foreach master $masters {
+            replace_cell [get_cells [$cell getName]] $master
+            dict set errors $master [tap_error $below]
         }
         set best [lindex [lsort -real -index 1 [lmap {master error} $errors {list $master [expr {abs($error)}]}]] 0 0]
-        replace_cell [get_cells $name] $best
-        lappend tap_trims [format "%-50s %+7.3f ns  sized %s" $name [dict get $errors $best] $best]
-        puts [format "eco func: tap %s as %s, %+.3f ns from the mean (%s)" $name $best [dict get $errors $best] \
+        replace_cell [get_cells [$cell getName]] $best
+        return [list $best [dict get $errors $best] \
             [join [lmap {master error} $errors {format "%s %+.3f" $master $error}] ", "]]
+    }
+    foreach driver [$block getInsts] {
+        set name [$driver getName]
+        if {![string match clk_smp_wtap_*_driver $name]} continue
+        set below  [registers_below [[$driver getFirstOutput] getNet]]
+        set before [tap_error $below]
+        set input  [[$driver findITerm A] getNet]
+        set above  [[$input getFirstOutput] getInst]
+        if {!([string match clk_smp_gate_delay* [$above getName]] || [string match ${name}_trim* [$above getName]])
+            || [fanout $input] != 1} {
+            lassign [$driver getLocation] x y
+            insert_buffer -buffer_cell sg13g2_buf_1 \
+                -net         [get_nets [$input getName]] \
+                -load_pins   [get_pins $name/A] \
+                -location    [list [expr {double($x) / $dbu - 4.0}] [expr {double($y) / $dbu}]] \
+                -buffer_name ${name}_trim \
+                -net_name    ${name}_trim_net
+            set above [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+        }
+        lassign [best_master $above {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} $below] \
+            delay_master delay_error delay_trials
+        puts "eco func: tap $name, [$above getName] as $delay_master: $delay_trials"
+        lassign [best_master $driver {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $below] \
+            size_master error size_trials
+        puts "eco func: tap $name as $size_master: $size_trials"
+        lappend tap_trims [format "%-50s %+7.3f ns  %s ahead, %s, now %+.3f ns" $name $before $delay_master $size_master $error]
+        puts "eco func: tap [lindex $tap_trims end]"
     }
 
     # --------------------------------------------------------

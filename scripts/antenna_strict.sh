@@ -115,7 +115,7 @@ if items is None:
     sys.exit("antenna_strict: FAIL, report has no items section")
 counts = collections.Counter(item.findtext("category", "?").strip("'") for item in items)
 for rule, count in sorted(counts.items()):
-    print(f"antenna_strict: {rule:12s} {count:6d} markers")
+    print(f"antenna_strict: {rule:16s} {count:6d} markers")
 total = sum(counts.values())
 if total:
     sys.exit(f"antenna_strict: FAIL, {total} antenna markers")
