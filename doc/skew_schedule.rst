@@ -33,22 +33,40 @@ where the gates were moved up that tree after it was built, the low
 band's taps gate still reached its registers 0.41 ns after the mean on
 the routed layout.
 
-Trunk nets, the gate lines included, carry a non-default rule of double
-width and spacing on Metal5 and TopMetal1. Every clock net is estimated
-as Metal5 wire, although the router may take clock nets on any layer
+The 64 write data registers, which drive every bank's ``A_DIN`` through
+the write buffers, leave the register tree in the same way. They are
+found by structure, as the registers in the fan-in of the banks'
+``A_DIN`` pins, and split into regions at most 300 um across (two of 32
+registers each, along bank 0's south edge). Each region is reached by
+its own line from the gate lines' root buffer and has a tap buffer at
+its middle with a tree of its own below it. Hung on the register tree,
+whose branch points near them lie across bank 0 or far to the east,
+they arrived up to 0.13 to 0.18 ns after the mean once routed in runs
+15 to 17.
+
+Trunk nets, the gate lines and write data lines included, carry a
+non-default rule of double width and spacing on Metal5 and TopMetal1.
+Every clock net is estimated as Metal5 wire, although the router may take clock nets on any layer
 from Metal1 to TopMetal1.
 
 The tree builder does not honour latency set on pins, so the macro clock
 pins and the clock gates are disconnected before the register tree is
 built and joined to their taps and lines afterwards. Delay cells then go
-in ahead of each tap driver, and ahead of each clock gate, while the
-sinks behind it arrive early of their target: a tap's target is the mean
-register arrival plus the macro offset, and a gate's is the mean itself.
-The routed leaf nets move the mean by about 0.3 ns more than the trunks
-and lines, so the eco stage trims taps and gates again on the extracted
-layout: a delay cell is added, changed or taken out where that leaves
-the smaller error. ``hclk`` and ``clk_rd`` have ordinary trees below
-their muxes. In shift mode ``scan_clk`` reaches all three trees through
+in ahead of each tap driver, and ahead of each clock gate and write data
+tap buffer, while the sinks behind it arrive early of their target: a
+macro tap's target is the mean register arrival plus the macro offset,
+and a gate's or write data tap's is the mean itself. Each write data
+tap buffer then takes the size, from ``sg13g2_buf_2`` to
+``sg13g2_buf_16``, that brings its registers nearest the mean, a step
+finer than the smallest delay cell. The routed leaf nets move the mean
+by about 0.3 ns more than the trunks and lines, so the eco stage trims
+taps and gates again on the extracted layout: a delay cell is added,
+changed or taken out where that leaves the smaller error. The write data
+taps are trimmed there by measurement, since a delay cell's delay ahead
+of a large tap buffer differs from the table's: the cell next ahead of
+the tap buffer takes, of five masters, the one whose registers come
+nearest the mean, and the tap buffer is then sized again. ``hclk``
+and ``clk_rd`` have ordinary trees below their muxes. In shift mode ``scan_clk`` reaches all three trees through
 the muxes.
 
 A tree buffer that the tree builder places across a bank from all of
