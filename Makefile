@@ -400,6 +400,8 @@ antenna-strict-bad: $(OUT)/8_final.gds
 	@if scripts/antenna_strict.sh $(OUT)/8_final.gds $(OUT)/bad/antenna_strict $(NUM_THREADS) no-diodes 2>&1 \
 	    | tee $(LOGS)/antenna_strict_bad.log; then \
 	    echo "antenna-strict-bad: the check passed a layout without antenna diodes"; exit 1; \
+	elif ! grep -Eq "^antenna_strict: FAIL, [1-9][0-9]* antenna markers" $(LOGS)/antenna_strict_bad.log; then \
+	    echo "antenna-strict-bad: the check failed without counting antenna markers, so it did not run"; exit 1; \
 	else \
 	    echo "antenna-strict-bad: the check failed the layout without antenna diodes, as it must"; \
 	fi

@@ -36,6 +36,10 @@ decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [[ -f $decks/antenna.drc ]] || { echo "antenna_strict: FAIL, no antenna deck in the kit"; exit 1; }
 rm -rf "$work"
 mkdir -p "$work"
+# KLayout places a relative report path beside the deck's input, so every
+# path given to it is made absolute.
+gds=$(realpath "$gds")
+work=$(realpath "$work")
 
 # ------------------------------------------------------------
 # Deck
