@@ -144,14 +144,14 @@ run 11 unless a row names another run.
        early and 5% derate on the divergent clock paths, macro input hold
        fails by 0.08 to 0.10 ns (slow) and 0.02 ns (fast).
      - medium
-     - Broadcast registers within 0.1 ns of the mean arrival. Delay cells
-       on the nearest macro inputs are budgeted at 2% of cell area, within
-       the 8%.
-     - sign-off ``slack`` in run 17 (bank input hold at the fast corner),
-       ``make clock-report`` in run 17: hold and delay cells 2.68%, but
-       broadcast registers up to 0.148 ns from the mean (open; bank 0's
-       write data registers south of the bank,
-       ``runs/r17_bank_crossings.rst``)
+     - Broadcast registers within 0.1 ns of the mean arrival, the 64
+       write data registers on two taps of their own trimmed to the mean
+       on the extracted layout. Delay cells on the nearest macro inputs
+       are budgeted at 2% of cell area, within the 8%.
+     - sign-off ``slack`` in run 19 (bank input hold at the fast corner),
+       ``make clock-report`` in run 19: hold and delay cells 2.82%,
+       broadcast registers within 0.040 ns of the mean
+       (``runs/r18_write_data_taps.rst``, ``runs/r19_release.rst``)
    * - S1
      - The shared FIFO reset changes signals at random times in a domain
        that still runs. ``rst_smp_n`` alone can fall just before a
@@ -214,10 +214,10 @@ run 11 unless a row names another run.
        pin limits set to 75% of the kit's in the flow's views so that
        placement, the tree and the eco stage repair against them.
      - ``make check-floorplan`` in CI; SRAM pins within the kit's limits
-       in runs 15 to 17 (run 17: worst input slew 0.438 ns of 0.5952,
-       worst output load 38.9 fF of 64, flow report
+       in runs 15 to 19 (run 19: worst input slew 0.480 ns of 0.5952,
+       worst output load 39.8 fF of 64, flow report
        ``7_eco_shift_sram_pins.txt``; sign-off ``electrical`` in
-       ``runs/r17_bank_crossings.rst``)
+       ``runs/r19_release.rst``)
    * - D3
      - An ``adc_sync`` pulse inside an open slot breaks the timestamp
        sequence of the stored pairs, so the first-pair timestamp derived

@@ -243,10 +243,12 @@ inside their regions. Clock gates are ``sg13g2_slgcp_1`` behind the
 ``clock_gate`` wrapper. They stay off the register tree: a second root
 buffer drives repeated lines along the south band to the regions where
 the gates stand, and delay cells ahead of each gate bring its registers
-to the mean register arrival (the skew schedule gives the details). A
-tree buffer that the tree builder places across a bank from all of its
-leaves is moved to the leaves' side, so that the placement estimate sees
-the crossing.
+to the mean register arrival (the skew schedule gives the details). The
+64 write data registers of the banks likewise leave the register tree:
+lines from the same root buffer reach two taps of their own along
+bank 0's south edge, each trimmed to the mean. A tree buffer that the
+tree builder places across a bank from all of its leaves is moved to the
+leaves' side, so that the placement estimate sees the crossing.
 
 3.2 Insertion budget
 --------------------
@@ -345,10 +347,12 @@ ahead and registered. A smaller offset leaves every data pin short of
 hold, and a larger one pushes the macro taps below the delay that the
 trunk needs to reach them (section 3.2). At the fast corner the offset
 shrinks with the tree delay, and the macro's 0.41 ns hold is covered by
-the same margin. As built (run 17), bank 0's write data registers at the
-bank's west end stand up to 0.148 ns after the mean, which stays open.
-They are late, not early, so they add to input hold rather than take
-from it, and sign-off's hold check passes at both corners.
+the same margin. As built (run 19), the broadcast registers stand
+within 0.040 ns of the mean at the slow corner. The 64 write data
+registers reach it through two taps of their own (Alehoof-ACQ Skew
+Schedule, section 1), since on the register tree they stood up to
+0.148 ns after the mean in run 17, and sign-off's hold check passes at
+both corners.
 
 The tree stage sets each macro tap on estimated clock wires, but the
 routed leaf nets moved the mean register arrival 0.34 ns later in run 11

@@ -32,4 +32,6 @@ ID  Date       Stage       WNS ns  TNS ns  Hold ns  Overflow DRC   Area um2    R
 15  2026-12-24 sign-off    -0.379  -2.005  -0.012   0        \-    720578      r15_release.rst
 16  2026-12-24 sign-off    +0.060  0.000   +0.083   0        0     734710      r16_gate_lines.rst
 17  2026-12-24 sign-off    +0.248  0.000   +0.072   0        0     734808      r17_bank_crossings.rst
+18  2026-12-24 routed      +0.206  0.000   0.000    0        0     \-          r18_write_data_taps.rst
+19  2026-12-25 sign-off    +0.111  0.000   +0.070   0        0     735119      r19_release.rst
 === ========== =========== ======= ======= ======== ======== ===== =========== ==================

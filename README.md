@@ -8,22 +8,22 @@ Alehoof-ACQ is the segmented acquisition memory and band recombiner of one chann
 
 ![Routed layout of alehoof_acq](doc/img/routed.png)
 
-The picture shows the routed design of run 17 (`runs/runs.rst`): the two bank columns with their planned channels, the descriptor SRAM at the south-east corner, and the logic in the south band and the east column.
+The picture shows the routed design of run 19 (`runs/runs.rst`): the two bank columns with their planned channels, the descriptor SRAM at the south-east corner, and the logic in the south band and the east column.
 
 ## Targets
 
-Sign-off passes: `signoff run` gave **SIGNOFF PASS** for run 17 (`runs/r17_bank_crossings.rst`) at commit `c933c05`, an empty build in a clean checkout whose stages ran on the files of commit `19660f3`, with the eco stage run again at `3c3a6df`; `c933c05` adds only the views that the run wrote and the pending list's new figure. One own target stays open: the write broadcast registers of bank 0 stand 0.148 ns from the mean clock arrival (limit 0.1). Own scripts ran on the final database with its extracted SPEF.
+Sign-off passes and every target is met: `make signoff` gave **SIGNOFF PASS** for run 19 (`runs/r19_release.rst`) at commit `f7cfbff`, an empty build in a clean checkout whose stages ran on the files of commit `fa287db`; `f7cfbff` adds only the views that the run wrote and empties the pending list. Own scripts ran on the final database with its extracted SPEF and passed, the antenna check by layer at `b5f8a59` after a fix of its paths. `signoff/pending` is empty.
 
-| Target | Limit | Run 17 | Source |
+| Target | Limit | Run 19 | Source |
 |---|---|---|---|
-| `clk_smp` insertion delay, every sink, offsets included | at most 2.7 ns | 2.675 ns | `make clock-report` |
-| spread of registers without an offset | within 0.6 ns | 0.573 ns | `make clock-report` |
-| each scheduled offset (SRAM clock pins at -1.0 ns), slow corner | within 150 ps | worst error 26 ps | `make clock-report` |
-| broadcast registers from the mean arrival | within 0.1 ns | 0.148 ns (missed) | `make clock-report` |
-| hold buffers and delay cells | under 8% of cell area | 2.68% (19,713 um2) | `make clock-report` |
-| SRAM pin slew and load | kit Liberty limits | 0.438 ns of 0.5952, 38.9 fF of 64 | `signoff run` (electrical); flow report |
-| setup and hold, `func`, slow and fast corners | not negative | met: worst setup +0.248 ns (slow), hold +0.077 ns (fast) | `signoff run` (slack); figures from the flow's final timing |
-| setup and hold, `shift`, slow and fast corners | not negative | met: worst hold +0.072 ns (fast) | `signoff run` (slack) |
+| `clk_smp` insertion delay, every sink, offsets included | at most 2.7 ns | 2.552 ns | `make clock-report` |
+| spread of registers without an offset | within 0.6 ns | 0.470 ns | `make clock-report` |
+| each scheduled offset (SRAM clock pins at -1.0 ns), slow corner | within 150 ps | worst error 42 ps | `make clock-report` |
+| broadcast registers from the mean arrival | within 0.1 ns | 0.040 ns | `make clock-report` |
+| hold buffers and delay cells | under 8% of cell area | 2.82% (20,746 um2) | `make clock-report` |
+| SRAM pin slew and load | kit Liberty limits | 0.480 ns of 0.5952, 39.8 fF of 64 | `signoff run` (electrical); flow report |
+| setup and hold, `func`, slow and fast corners | not negative | met: worst setup +0.111 ns (slow), hold +0.084 ns (fast) | `signoff run` (slack); figures from the flow's final timing |
+| setup and hold, `shift`, slow and fast corners | not negative | met: worst hold +0.070 ns (fast) | `signoff run` (slack) |
 | RTL against the final netlist | every register paired | passed | `signoff run` (rtl) |
 | sign-off in both modes at both corners | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, `drc` and `lvs` among them) | `signoff run` |
 
@@ -51,19 +51,21 @@ The flow stages are `synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `route`
 | testbench, coverage and mutants in CI | closed; survivors explained in `tb/README.rst` |
 | synthesis (arrays mapped first, every flip-flop kept), scan, fixed outline, power grid | closed |
 | placement with planned bank channels | closed (0 overflow) |
-| clock tree and skew schedule | closed but for the broadcast offset: the clock gates hang on lines of their own from the root, tree buffers across a bank from their leaves move to the leaves' side, and insertion, spread and every SRAM offset pass; the write broadcast registers of bank 0 stand 0.148 ns from the mean (limit 0.1) |
-| routing, eco stage, GDS and hand-off views | closed; routing, antenna and LVS clean; LEF and Liberty of run 17 committed under `views/`; no net shares a cell's name |
-| `func` / `shift` timing | closed: setup +0.248 ns and hold +0.072 ns over both modes and corners (`runs/signoff.csv`) |
+| clock tree and skew schedule | closed: the clock gates and the 64 write data registers hang on lines of their own from a second root buffer, trimmed to the mean on the extracted layout, tree buffers across a bank from their leaves move to the leaves' side; insertion 2.552 ns, spread 0.470 ns, every SRAM offset within 42 ps and the broadcast registers within 0.040 ns |
+| routing, eco stage, GDS and hand-off views | closed; routing, antenna and LVS clean, and the antenna check by layer (`make antenna-strict`) clean; LEF and Liberty of run 19 committed under `views/`; no net shares a cell's name |
+| `func` / `shift` timing | closed: setup +0.111 ns and hold +0.070 ns over both modes and corners (`runs/signoff.csv`) |
 | `electrical` | closed: every slew, capacitance and fanout limit met, SRAM pins included |
 | `rtl`, `equiv`, `crossings` | closed |
 
-Runs 12 to 15 (`runs/`) took the design from run 11 to run 15's state: the rtl check passes after the synthesis fix and the removal of constant and copied register bits (run 12), the read data registers, write data buffers and shared tie cells are planned in the channels, so that no SRAM pin is over its limit (runs 12 and 14), routing keeps off the SRAMs' own metals (run 13), and the eco stage trims the macro taps on extracted parasitics (run 15). Run 16 took the clock gates off the register tree and trims them to the mean, which closed insertion, spread, setup and the clock fanout limit, and sign-off passed. Run 17 found why the tree stage's estimate missed the broadcast registers (tree buffers north of bank 0 drove leaves south of it, and their routed nets went round the bank's end) and moved such buffers to their leaves' side; it also fixed the eco stage's leaf moves, which had put 14 leaves on one net, and the tree and eco stages' net names. The broadcast offset stays in `signoff/pending` with its figure and cause after four attempts (run 15's tree-stage moves, 0.127 ns; run 16's gate lines, 0.150 ns before the eco stage; run 16's eco leaf moves, 0.177 ns; run 17's moved tree buffers, 0.148 ns), each recorded with its cause. The registers lie at bank 0's pin edge, west of every branch point of the tree south of the banks; a branch of their own from the trunk was not tried.
+Runs 12 to 15 (`runs/`) took the design from run 11 to run 15's state: the rtl check passes after the synthesis fix and the removal of constant and copied register bits (run 12), the read data registers, write data buffers and shared tie cells are planned in the channels, so that no SRAM pin is over its limit (runs 12 and 14), routing keeps off the SRAMs' own metals (run 13), and the eco stage trims the macro taps on extracted parasitics (run 15). Run 16 took the clock gates off the register tree and trims them to the mean, which closed insertion, spread, setup and the clock fanout limit, and sign-off passed. Run 17 moved tree buffers that crossed a bank to their leaves' side. The broadcast offset missed its 0.1 ns in four attempts inside the register tree (run 15's tree-stage moves, 0.127 ns; run 16's gate lines, 0.150 ns before the eco stage; run 16's eco leaf moves, 0.177 ns; run 17's moved tree buffers, 0.148 ns), since bank 0's write data registers lie at its pin edge, west of every branch point of the tree south of the banks. The fifth attempt (run 18) gave those 64 registers two taps of their own on lines from the gate lines' root, and run 19 trims them on the extracted layout by measurement: the broadcast offset closed at 0.040 ns, and insertion fell from 2.675 to 2.552 ns. The eco stage's trim of the low band's taps gate costs setup 0.1 ns on one path (+0.206 to +0.111 ns), which stays positive. The own checks now include an antenna check by layer (`make antenna-strict`), which counts a diode only at the layers that join it.
 
 Synthesis gives 31,513 logic cells (5,085 registers) against the planned 31,000. The locked `cells = 62000` is a ceiling for the size check, which passes.
 
 ## Releases
 
-Release 1.1 is commit `c933c05`, signed off by run 17 (`runs/r17_bank_crossings.rst`): `make signoff` from an empty build in a clean checkout gave SIGNOFF PASS (29 checks), and `signoff run signoff/alehoof_acq.toml --release` on the same database gave **SIGNOFF PASS** (30 checks; `lock` not applicable in the clean checkout, and the kit's extra DRC rules not run, as for any release over 10,000 cells). One own target stays open: the write broadcast registers of bank 0 stand 0.148 ns from the mean `clk_smp` arrival against 0.1 ns, because they lie at bank 0's pin edge, west of every branch point of the tree south of the banks (`signoff/pending`). Later commits change only the records and documents.
+Run 19 (`runs/r19_release.rst`) closes every target: `make signoff` from an empty build in a clean checkout gave SIGNOFF PASS (29 checks) at commit `f7cfbff`, `signoff run signoff/alehoof_acq.toml --release` on the same database gave **SIGNOFF PASS** (30 checks), and every own script passed, the antenna check by layer after its paths were fixed at `b5f8a59`. Release 1.2 is to be taken from one empty build at a single commit (run 20), which has not yet been recorded.
+
+Release 1.1 was commit `c933c05`, signed off by run 17 (`runs/r17_bank_crossings.rst`): `make signoff` from an empty build in a clean checkout gave SIGNOFF PASS (29 checks), and `signoff run signoff/alehoof_acq.toml --release` on the same database gave **SIGNOFF PASS** (30 checks; `lock` not applicable in the clean checkout, and the kit's extra DRC rules not run, as for any release over 10,000 cells). One own target stayed open there: the write broadcast registers of bank 0 stood 0.148 ns from the mean `clk_smp` arrival against 0.1 ns (`signoff/pending` of that commit).
 
 Release 1.0 was commit `971caa4`, signed off by run 16 (`runs/r16_gate_lines.rst`) with SIGNOFF PASS from `make signoff` and from `signoff run --release`, and the broadcast offset open at 0.177 ns.
 
