@@ -215,7 +215,8 @@ run 11 unless a row names another run.
        placement, the tree and the eco stage repair against them.
      - ``make check-floorplan`` in CI; SRAM pins within the kit's limits
        in runs 15 to 19 (run 19: worst input slew 0.480 ns of 0.5952,
-       worst output load 39.8 fF of 64, flow report
+       above the flow's 0.45 ns repair target, worst output load
+       39.8 fF of 64, flow report
        ``7_eco_shift_sram_pins.txt``; sign-off ``electrical`` in
        ``runs/r19_release.rst``)
    * - D3

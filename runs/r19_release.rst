@@ -17,7 +17,8 @@ empty build again. It took 81 min to the views (detailed routing
 Routed layout
 =============
 
-Routing gave the same figures as run 18, from the same placement:
+Routing gave the same figures as run 18, whose placement inputs are
+the same:
 0 global-routing overflow, two antenna rounds, 0 router violations,
 0 antenna nets and 0 unrouted nets. The eco stage's input was setup
 +0.206 ns at the slow corner and hold 0.000 ns, as in run 18.
@@ -74,6 +75,10 @@ nets renamed by the finish stage 0           0
 
 The worst SRAM input slew is bank 1's ``A_WEN`` (0.480 ns), and the
 worst output load the descriptor SRAM's ``A_DOUT[46]`` (39.76 fF). The
+slew is within the kit's 0.5952 ns but above the 0.45 ns to which the
+flow's copy of the SRAM views tightens the limit, so that margin is no
+longer kept on that pin (run 17: 0.438 ns); the eco stage judges the
+pins against the kit's limits and left this one as it was. The
 clock report on the final database with its extracted slow-corner
 SPEF::
 
