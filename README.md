@@ -21,7 +21,7 @@ Sign-off passes and every target is met: `make signoff` gave **SIGNOFF PASS** fo
 | each scheduled offset (SRAM clock pins at -1.0 ns), slow corner | within 150 ps | worst error 42 ps | `make clock-report` |
 | broadcast registers from the mean arrival | within 0.1 ns | 0.040 ns | `make clock-report` |
 | hold buffers and delay cells | under 8% of cell area | 2.82% (20,746 um2) | `make clock-report` |
-| SRAM pin slew and load | kit Liberty limits | 0.480 ns of 0.5952, 39.8 fF of 64 | `signoff run` (electrical); flow report |
+| SRAM pin slew and load | kit Liberty limits | 0.480 ns of 0.5952 (above the flow's 0.45 ns repair margin), 39.8 fF of 64 | `signoff run` (electrical); flow report |
 | setup and hold, `func`, slow and fast corners | not negative | met: worst setup +0.111 ns (slow), hold +0.084 ns (fast) | `signoff run` (slack); figures from the flow's final timing |
 | setup and hold, `shift`, slow and fast corners | not negative | met: worst hold +0.070 ns (fast) | `signoff run` (slack) |
 | RTL against the final netlist | every register paired | passed | `signoff run` (rtl) |
