@@ -20,8 +20,9 @@ edge. The behaviour at the ports and registers is defined in the
 interface description.
 
 The figures in this document come from run 19
-(``runs/r19_release.rst``), the run that signs off release 1.2 and whose
-views are committed under ``views/``. Its sign-off gives setup
+(``runs/r19_release.rst``), whose views are committed under ``views/``.
+Run 20 (``runs/r20_release.rst``), which signs off release 1.2, rebuilt
+the same layout byte for byte from an empty build. Its sign-off gives setup
 +0.111 ns and hold +0.070 ns over both modes and corners, and 63.41 mW at
 the typical corner.
 

@@ -34,4 +34,5 @@ ID  Date       Stage       WNS ns  TNS ns  Hold ns  Overflow DRC   Area um2    R
 17  2026-12-24 sign-off    +0.248  0.000   +0.072   0        0     734808      r17_bank_crossings.rst
 18  2026-12-24 routed      +0.206  0.000   0.000    0        0     \-          r18_write_data_taps.rst
 19  2026-12-25 sign-off    +0.111  0.000   +0.070   0        0     735119      r19_release.rst
+20  2026-12-25 sign-off    +0.111  0.000   +0.070   0        0     735119      r20_release.rst
 === ========== =========== ======= ======= ======== ======== ===== =========== ==================

@@ -12,9 +12,9 @@ The picture shows the routed design of run 19 (`runs/runs.rst`): the two bank co
 
 ## Targets
 
-Sign-off passes and every target is met: `make signoff` gave **SIGNOFF PASS** for run 19 (`runs/r19_release.rst`) at commit `f7cfbff`, an empty build in a clean checkout whose stages ran on the files of commit `fa287db`; `f7cfbff` adds only the views that the run wrote and empties the pending list. Own scripts ran on the final database with its extracted SPEF and passed, the antenna check by layer at `b5f8a59` after a fix of its paths. `signoff/pending` is empty.
+Sign-off passes and every target is met: `make signoff` from an empty build in a clean checkout at commit `b5f8a59` gave **SIGNOFF PASS** for run 20 (`runs/r20_release.rst`), and every own script passed on its final database with the extracted SPEF. Run 20's layout is byte-equal to run 19's (`runs/r19_release.rst`), whose records give the figures below. `signoff/pending` is empty.
 
-| Target | Limit | Run 19 | Source |
+| Target | Limit | Runs 19 and 20 | Source |
 |---|---|---|---|
 | `clk_smp` insertion delay, every sink, offsets included | at most 2.7 ns | 2.552 ns | `make clock-report` |
 | spread of registers without an offset | within 0.6 ns | 0.470 ns | `make clock-report` |
@@ -63,7 +63,7 @@ Synthesis gives 31,513 logic cells (5,085 registers) against the planned 31,000.
 
 ## Releases
 
-Run 19 (`runs/r19_release.rst`) closes every target: `make signoff` from an empty build in a clean checkout gave SIGNOFF PASS (29 checks) at commit `f7cfbff`, `signoff run signoff/alehoof_acq.toml --release` on the same database gave **SIGNOFF PASS** (30 checks), and every own script passed, the antenna check by layer after its paths were fixed at `b5f8a59`. Release 1.2 is to be taken from one empty build at a single commit (run 20), which has not yet been recorded.
+Release 1.2 is commit `b5f8a59` (tag `v1.2`), signed off by run 20 (`runs/r20_release.rst`): `make signoff` from an empty build in a clean checkout at that one commit gave SIGNOFF PASS (29 checks) and every own script passed, and `signoff run signoff/alehoof_acq.toml --release` on the same build gave **SIGNOFF PASS** (30 checks; `lock` not applicable in the clean checkout, and the kit's extra DRC rules not run, as for any release over 10,000 cells). Every target is met and `signoff/pending` is empty. One margin is thinner than the flow aims for: the worst SRAM input slew, 0.480 ns on bank 1's `A_WEN`, is within the kit's 0.5952 ns but above the flow's 0.45 ns repair target. Later commits change only the records and documents.
 
 Release 1.1 was commit `c933c05`, signed off by run 17 (`runs/r17_bank_crossings.rst`): `make signoff` from an empty build in a clean checkout gave SIGNOFF PASS (29 checks), and `signoff run signoff/alehoof_acq.toml --release` on the same database gave **SIGNOFF PASS** (30 checks; `lock` not applicable in the clean checkout, and the kit's extra DRC rules not run, as for any release over 10,000 cells). One own target stayed open there: the write broadcast registers of bank 0 stood 0.148 ns from the mean `clk_smp` arrival against 0.1 ns (`signoff/pending` of that commit).
 
