@@ -578,9 +578,14 @@ if {$mode eq "func"} {
 }
 
 if {$mode eq "func"} {
-    # SRAM pins against the kit's limits on the extracted layout
-    set kit_slew 0.5952
-    set kit_load 64e-15
+    # SRAM pins against the flow's repair targets on the extracted layout:
+    # the limits of the flow's copy of the SRAM views (0.45 ns of the kit's
+    # 0.5952, 50 fF of 64; see the Makefile), so that the routed pins keep
+    # the margin that placement and the tree repaired for. Judged against
+    # the kit's own limits, bank 1's A_WEN came out at 0.480 ns in runs 19
+    # and 20, above the target and so with less room than planned.
+    set target_slew 0.45
+    set target_load 50e-15
     set scene    [sta::find_scene slow]
     set over     {}
     set within   {}
@@ -590,9 +595,9 @@ if {$mode eq "func"} {
             set net [get_nets -quiet -of_objects $pin]
             if {$net eq "" || [regexp {/A_(BIST_)?CLK$} [get_full_name $pin]]} continue
             if {[get_property $pin direction] eq "input"} {
-                set ok [expr {[get_property $pin slew_max] <= $kit_slew}]
+                set ok [expr {[get_property $pin slew_max] <= $target_slew}]
             } else {
-                set ok [expr {[$net capacitance $scene max] <= $kit_load}]
+                set ok [expr {[$net capacitance $scene max] <= $target_load}]
             }
             if {!$ok} {
                 lappend over [list $inst [get_property $pin lib_pin_name]]
@@ -605,7 +610,7 @@ if {$mode eq "func"} {
 
     # Repair judges by estimated wire. In run 14 it made a 0.59 ns SRAM
     # address net 0.96 ns with a buf_1 330 um short of the pin, so SRAM nets
-    # already within the kit's limits are held through the electrical repair.
+    # already within the targets are held through the electrical repair.
     set held [dict keys [dict filter $within value 1]]
     foreach name $held {
         set_dont_touch [get_nets $name]
@@ -626,23 +631,23 @@ if {$mode eq "func"} {
         unset_dont_touch [get_nets $name]
     }
 
-    # Each SRAM pin over the kit's limit before repair that repair left over
-    # it gets a buffer of its own, placed outside the pin-edge halo.
+    # Each SRAM pin over its target before repair that repair left over it
+    # gets a buffer of its own, placed outside the pin-edge halo.
     set macro_pins {}
     foreach entry $over {
         lassign $entry inst pin_name
         set pin [get_pins [$inst getName]/$pin_name]
         set net [get_nets -of_objects $pin]
         if {[get_property $pin direction] eq "input"} {
-            set ok [expr {[get_property $pin slew_max] <= $kit_slew}]
+            set ok [expr {[get_property $pin slew_max] <= $target_slew}]
         } else {
-            set ok [expr {[$net capacitance $scene max] <= $kit_load}]
+            set ok [expr {[$net capacitance $scene max] <= $target_load}]
         }
         if {!$ok} {
             lappend macro_pins $entry
         }
     }
-    puts "eco $mode: [llength $over] SRAM pins over the kit's limits, [llength $held] SRAM nets held, [llength $macro_pins] pins still over after repair"
+    puts "eco $mode: [llength $over] SRAM pins over the targets, [llength $held] SRAM nets held, [llength $macro_pins] pins still over after repair"
 
     set pin_buffers 0
     foreach entry $macro_pins {

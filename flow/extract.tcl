@@ -54,9 +54,13 @@ report_check_types -max_slew -max_capacitance -violators > $reports/${name}_elec
 # ------------------------------------------------------------
 
 # Worst data input slew and output load over the macro pins at the slow
-# corner, against the kit's limits. The clock pins have their own report.
-set slew_limit 0.5952
-set load_limit 64.0
+# corner, against the kit's limits and the flow's repair targets (the
+# limits of the flow's copy of the SRAM views, which the eco stage
+# repairs to). The clock pins have their own report.
+set slew_limit  0.5952
+set load_limit  64.0
+set slew_target 0.45
+set load_target 50.0
 set worst_slew {0.0 none}
 set worst_load {0.0 none}
 set scene      [sta::find_scene slow]
@@ -81,6 +85,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 set file [open $reports/${name}_sram_pins.txt w]
-puts $file [format "%-24s %8.3f ns of %.4f  %s" "worst SRAM input slew" [lindex $worst_slew 0] $slew_limit [lindex $worst_slew 1]]
-puts $file [format "%-24s %8.2f fF of %.1f    %s" "worst SRAM output load" [lindex $worst_load 0] $load_limit [lindex $worst_load 1]]
+puts $file [format "%-24s %8.3f ns of %.4f (target %.2f)  %s" "worst SRAM input slew" [lindex $worst_slew 0] $slew_limit $slew_target [lindex $worst_slew 1]]
+puts $file [format "%-24s %8.2f fF of %.1f (target %.1f)    %s" "worst SRAM output load" [lindex $worst_load 0] $load_limit $load_target [lindex $worst_load 1]]
 close $file
