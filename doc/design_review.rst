@@ -148,10 +148,10 @@ run 11 unless a row names another run.
        write data registers on two taps of their own trimmed to the mean
        on the extracted layout. Delay cells on the nearest macro inputs
        are budgeted at 2% of cell area, within the 8%.
-     - sign-off ``slack`` in run 19 (bank input hold at the fast corner),
-       ``make clock-report`` in run 19: hold and delay cells 2.82%,
-       broadcast registers within 0.040 ns of the mean
-       (``runs/r18_write_data_taps.rst``, ``runs/r19_release.rst``)
+     - sign-off ``slack`` in run 22 (bank input hold at the fast corner),
+       ``make clock-report`` in run 22: hold and delay cells 2.83%,
+       broadcast registers within 0.035 ns of the mean
+       (``runs/r18_write_data_taps.rst``, ``runs/r22_release.rst``)
    * - S1
      - The shared FIFO reset changes signals at random times in a domain
        that still runs. ``rst_smp_n`` alone can fall just before a
@@ -212,13 +212,15 @@ run 11 unless a row names another run.
        data buffers and tie cells of each bank are planned in its own
        channel at placement (``flow/bank_channels.tcl``), with the SRAM
        pin limits set to 75% of the kit's in the flow's views so that
-       placement, the tree and the eco stage repair against them.
+       placement, the tree and the eco stage repair against them; the
+       eco stage judges the routed pins against those limits too.
      - ``make check-floorplan`` in CI; SRAM pins within the kit's limits
-       in runs 15 to 19 (run 19: worst input slew 0.480 ns of 0.5952,
-       above the flow's 0.45 ns repair target, worst output load
-       39.8 fF of 64, flow report
+       in runs 15 to 22, and within the flow's targets in runs 21 and 22
+       (worst input slew 0.435 ns, target 0.45, kit 0.5952; worst output
+       load 39.8 fF, target 50, kit 64; flow report
        ``7_eco_shift_sram_pins.txt``; sign-off ``electrical`` in
-       ``runs/r19_release.rst``)
+       ``runs/r22_release.rst``). In runs 19 and 20 bank 1's ``A_WEN``
+       stood at 0.480 ns, over the target (``runs/r21_sram_margin.rst``).
    * - D3
      - An ``adc_sync`` pulse inside an open slot breaks the timestamp
        sequence of the stored pairs, so the first-pair timestamp derived

@@ -19,12 +19,11 @@ are reached over AHB-Lite at the north edge, and scan uses the south
 edge. The behaviour at the ports and registers is defined in the
 interface description.
 
-The figures in this document come from run 19
-(``runs/r19_release.rst``), whose views are committed under ``views/``.
-Run 20 (``runs/r20_release.rst``), which signs off release 1.2, rebuilt
-the same layout byte for byte from an empty build. Its sign-off gives setup
-+0.111 ns and hold +0.070 ns over both modes and corners, and 63.41 mW at
-the typical corner.
+The figures in this document come from run 22
+(``runs/r22_release.rst``), which signs off release 1.3 from an empty
+build; its views are committed under ``views/``. Its sign-off gives
+setup +0.119 ns and hold +0.070 ns over both modes and corners, and
+63.41 mW at the typical corner.
 
 2 Hand-off views
 ================
@@ -61,9 +60,9 @@ The timing models are written with the mode's constraints loaded but
 without the ports' driving cell, which would otherwise count into every
 arc. The driving cell is set again before the SDC is written. The SDC
 can be read with the netlist, the SPEF and the kit's Liberty alone. Read
-so in OpenSTA on the views of run 19, it gave the flow's own slack in
-both modes at the slow corner: setup +0.111 ns and hold +0.278 ns in
-``func``, setup +24.735 ns and hold +0.278 ns in ``shift``. The fast
+so in OpenSTA on the views of run 22, it gave the flow's own slack in
+both modes at the slow corner: setup +0.119 ns and hold +0.285 ns in
+``func``, setup +24.728 ns and hold +0.285 ns in ``shift``. The fast
 corner was not read this way.
 
 The LEF and the four Liberty files are also committed under ``views/``,
@@ -76,7 +75,7 @@ describes.
 ======
 
 Signal pins lie on the edges below. Positions are in die coordinates, as
-placed in run 19 (the same as in runs 11, 16 and 17). The pin placer
+placed in run 22 (the same as in runs 11, 16, 17 and 19 to 21). The pin placer
 keeps each group within its region of the floorplan, so a later run can
 move a pin within that region.
 
@@ -117,15 +116,15 @@ straps are left unconnected.
 
 The statement of work allows 3% of static drop on each rail, and the
 drops of the chip grid and the block grid add. The block's own share,
-measured by sign-off in run 19 at the workload run's power (63.41 mW at
+measured by sign-off in run 22 at the workload run's power (63.41 mW at
 the typical corner), is given below together with what remains for the
 chip up to the block's pins.
 
 ====== ================== ===================== =====================
 Rail   Block drop         Limit                 Left for the chip
 ====== ================== ===================== =====================
-VDD    0.187% (2.24 mV)   3% (36 mV at 1.2 V)   2.81% (33.76 mV)
-VSS    0.193% (2.32 mV)   3% (36 mV at 1.2 V)   2.81% (33.68 mV)
+VDD    0.191% (2.29 mV)   3% (36 mV at 1.2 V)   2.81% (33.71 mV)
+VSS    0.205% (2.46 mV)   3% (36 mV at 1.2 V)   2.79% (33.54 mV)
 ====== ================== ===================== =====================
 
 These drop and power figures are estimates (section 11).
@@ -153,7 +152,7 @@ therefore drive each clock pin of the block earlier than the chip's own
 registers by that arrival, so that the block's registers see the chip's
 edge. The timing models hold the same delays as clock tree paths, and
 chip timing that reads the models accounts for them. The figures of run
-19 are given below: the mean register arrival at each corner from
+22 are given below: the mean register arrival at each corner from
 sign-off (``scan_clk`` in mode ``shift``), the spread of the port
 registers about that mean at the slow corner, and the shortest and
 longest clock path of the slow model (rising edge).
@@ -162,18 +161,19 @@ longest clock path of the slow model (rising edge).
 Clock        Mean,   Mean,   Mean,   Port         Model min / max,
              slow    typ     fast    registers    slow
 ============ ======= ======= ======= ============ ================
-``clk_smp``  2.290   1.475   1.016   within 0.259 1.225 / 2.530
-``hclk``     0.771   0.486   0.318   within 0.005 0.740 / 0.753
-``clk_rd``   0.807   0.507   0.331   within 0.021 0.767 / 0.804
-``scan_clk`` 3.040   1.931   1.303   within 1.059 1.949 / 3.304
+``clk_smp``  2.293   1.476   1.016   within 0.244 1.226 / 2.517
+``hclk``     0.770   0.486   0.318   within 0.006 0.737 / 0.751
+``clk_rd``   0.807   0.507   0.331   within 0.022 0.767 / 0.806
+``scan_clk`` 3.042   1.932   1.303   within 1.062 1.949 / 3.291
 ============ ======= ======= ======= ============ ================
 
 All figures are in ns. The shortest ``clk_smp`` path ends at the SRAM
 clock pins, which are scheduled about 1.0 ns ahead of the registers
 (Alehoof-ACQ Skew Schedule, section 2). The ``clk_smp`` port registers
-furthest from the mean are the low band's ADC input registers
-(``u_capture.lo_data``, ``lo_valid``), 0.24 to 0.26 ns after it, so they
-sample the ADC inputs that much after the mean arrival; sign-off meets
+furthest from the mean are the ADC input registers of both bands
+(``u_capture.lo_data``, ``hi_data`` and their valid registers), up to
+0.244 ns after it (``lo_data``), so they sample the ADC inputs that much
+after the mean arrival; sign-off meets
 setup and hold at these ports in both corners with the budgets of
 section 6. ``scan_clk`` reaches all three trees through the clock muxes,
 so its arrival spreads more than any functional clock's.
@@ -269,7 +269,7 @@ segment that ends without a LAST word, which happens only after a reset.
 internal resets released. ``scan_en`` at 1 then shifts the eight chains,
 and at 0 the block captures on ``scan_clk``. No chain crosses a clock
 domain of mode ``func``, so in ``shift`` every chain runs on the one
-``scan_clk`` tree. The chains of run 19 are listed below.
+``scan_clk`` tree. The chains of run 22 are listed below.
 
 ========= ============ =================================== ========
 Chain     Clock (func) Ports                               Length
@@ -284,7 +284,7 @@ Chain     Clock (func) Ports                               Length
 7         ``clk_rd``   ``scan_in[7]``, ``scan_out[7]``     66
 ========= ============ =================================== ========
 
-The chains hold all 5,085 registers of run 19, and a shift simulation
+The chains hold all 5,085 registers of run 22, and a shift simulation
 through every chain passed on its final netlist (``make scan-shift``).
 The chain lengths follow the register count and are given again by the
 scan report of each run. The SRAM macros are not on the chains, and
@@ -322,10 +322,10 @@ abstract LEF                     No antenna figures. Nets that cross the block's
                                  check passes. The chip should place an ``sg13g2_antennanp``
                                  diode beside each gate that a block output drives and beside
                                  each block input.
-clock figures                    From run 19's database at the slow corner, on the scaled
-                                 nominal extraction. Every SRAM clock pin is within 42 ps of
+clock figures                    From run 22's database at the slow corner, on the scaled
+                                 nominal extraction. Every SRAM clock pin is within 49 ps of
                                  its scheduled offset, and the broadcast registers within
-                                 0.040 ns of the mean register arrival (Alehoof-ACQ Skew
+                                 0.035 ns of the mean register arrival (Alehoof-ACQ Skew
                                  Schedule, section 3). The fast-corner figures are measured
                                  but not judged against the targets.
 ================================ ===============================================================

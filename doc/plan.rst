@@ -347,8 +347,8 @@ ahead and registered. A smaller offset leaves every data pin short of
 hold, and a larger one pushes the macro taps below the delay that the
 trunk needs to reach them (section 3.2). At the fast corner the offset
 shrinks with the tree delay, and the macro's 0.41 ns hold is covered by
-the same margin. As built (run 19), the broadcast registers stand
-within 0.040 ns of the mean at the slow corner. The 64 write data
+the same margin. As built (run 22), the broadcast registers stand
+within 0.035 ns of the mean at the slow corner. The 64 write data
 registers reach it through two taps of their own (Alehoof-ACQ Skew
 Schedule, section 1), since on the register tree they stood up to
 0.148 ns after the mean in run 17, and sign-off's hold check passes at
@@ -530,8 +530,12 @@ between placement parasitics and the extracted layout. Setup is repaired
 after the clock tree with 0.3 ns in hand. After detailed routing the
 ``eco`` stage repairs in two passes on parasitics extracted from the
 routed layout, and routes only the changed nets again. The ``func`` pass
-repairs slew and capacitance, gives each SRAM pin still over its limit a
-buffer of its own, and repairs setup and hold. The
+repairs slew and capacitance, gives each SRAM pin that stays over the
+tightened limit on the extracted layout a buffer of its own, and repairs
+setup and hold. It judges the SRAM pins against the tightened limits, not
+the kit's, since a pin between the two has lost the planned margin (bank
+1's ``A_WEN`` at 0.480 ns in runs 19 and 20, 0.073 ns with its own buffer
+from run 21). The
 ``shift`` pass repairs hold with every register on ``scan_clk``, where the
 crossings between the functional clocks become timed paths. Hold is
 repaired with 0.05 ns in hand, because rerouted nets read worse than

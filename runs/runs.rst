@@ -35,4 +35,6 @@ ID  Date       Stage       WNS ns  TNS ns  Hold ns  Overflow DRC   Area um2    R
 18  2026-12-24 routed      +0.206  0.000   0.000    0        0     \-          r18_write_data_taps.rst
 19  2026-12-25 sign-off    +0.111  0.000   +0.070   0        0     735119      r19_release.rst
 20  2026-12-25 sign-off    +0.111  0.000   +0.070   0        0     735119      r20_release.rst
+21  2026-12-25 sign-off    +0.119  0.000   +0.070   0        0     735231      r21_sram_margin.rst
+22  2026-12-25 sign-off    +0.119  0.000   +0.070   0        0     735231      r22_release.rst
 === ========== =========== ======= ======= ======== ======== ===== =========== ==================

@@ -8,21 +8,21 @@ Alehoof-ACQ is the segmented acquisition memory and band recombiner of one chann
 
 ![Routed layout of alehoof_acq](doc/img/routed.png)
 
-The picture shows the routed design of run 19 (`runs/runs.rst`): the two bank columns with their planned channels, the descriptor SRAM at the south-east corner, and the logic in the south band and the east column.
+The picture shows the routed design of run 22 (`runs/runs.rst`): the two bank columns with their planned channels, the descriptor SRAM at the south-east corner, and the logic in the south band and the east column.
 
 ## Targets
 
-Sign-off passes and every target is met: `make signoff` from an empty build in a clean checkout at commit `b5f8a59` gave **SIGNOFF PASS** for run 20 (`runs/r20_release.rst`), and every own script passed on its final database with the extracted SPEF. Run 20's layout is byte-equal to run 19's (`runs/r19_release.rst`), whose records give the figures below. `signoff/pending` is empty.
+Sign-off passes and every target is met: `make signoff` from an empty build in a clean checkout at commit `928f118` gave **SIGNOFF PASS** for run 22 (`runs/r22_release.rst`), and every own script passed on its final database with the extracted SPEF. Run 22's layout is byte-equal to run 21's (`runs/r21_sram_margin.rst`), and the figures below are run 22's. `signoff/pending` is empty.
 
-| Target | Limit | Runs 19 and 20 | Source |
+| Target | Limit | Run 22 | Source |
 |---|---|---|---|
-| `clk_smp` insertion delay, every sink, offsets included | at most 2.7 ns | 2.552 ns | `make clock-report` |
-| spread of registers without an offset | within 0.6 ns | 0.470 ns | `make clock-report` |
-| each scheduled offset (SRAM clock pins at -1.0 ns), slow corner | within 150 ps | worst error 42 ps | `make clock-report` |
-| broadcast registers from the mean arrival | within 0.1 ns | 0.040 ns | `make clock-report` |
-| hold buffers and delay cells | under 8% of cell area | 2.82% (20,746 um2) | `make clock-report` |
-| SRAM pin slew and load | kit Liberty limits | 0.480 ns of 0.5952 (above the flow's 0.45 ns repair margin), 39.8 fF of 64 | `signoff run` (electrical); flow report |
-| setup and hold, `func`, slow and fast corners | not negative | met: worst setup +0.111 ns (slow), hold +0.084 ns (fast) | `signoff run` (slack); figures from the flow's final timing |
+| `clk_smp` insertion delay, every sink, offsets included | at most 2.7 ns | 2.539 ns | `make clock-report` |
+| spread of registers without an offset | within 0.6 ns | 0.466 ns | `make clock-report` |
+| each scheduled offset (SRAM clock pins at -1.0 ns), slow corner | within 150 ps | worst error 49 ps | `make clock-report` |
+| broadcast registers from the mean arrival | within 0.1 ns | 0.035 ns | `make clock-report` |
+| hold buffers and delay cells | under 8% of cell area | 2.83% (20,827 um2) | `make clock-report` |
+| SRAM pin slew and load | kit Liberty limits | 0.435 ns of 0.5952 (flow's repair target 0.45), 39.8 fF of 64 (target 50) | `signoff run` (electrical); flow report |
+| setup and hold, `func`, slow and fast corners | not negative | met: worst setup +0.119 ns (slow), hold +0.089 ns (fast) | `signoff run` (slack); figures from the flow's final timing |
 | setup and hold, `shift`, slow and fast corners | not negative | met: worst hold +0.070 ns (fast) | `signoff run` (slack) |
 | RTL against the final netlist | every register paired | passed | `signoff run` (rtl) |
 | sign-off in both modes at both corners | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, `drc` and `lvs` among them) | `signoff run` |
@@ -51,19 +51,21 @@ The flow stages are `synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `route`
 | testbench, coverage and mutants in CI | closed; survivors explained in `tb/README.rst` |
 | synthesis (arrays mapped first, every flip-flop kept), scan, fixed outline, power grid | closed |
 | placement with planned bank channels | closed (0 overflow) |
-| clock tree and skew schedule | closed: the clock gates and the 64 write data registers hang on lines of their own from a second root buffer, trimmed to the mean on the extracted layout, tree buffers across a bank from their leaves move to the leaves' side; insertion 2.552 ns, spread 0.470 ns, every SRAM offset within 42 ps and the broadcast registers within 0.040 ns |
-| routing, eco stage, GDS and hand-off views | closed; routing, antenna and LVS clean, and the antenna check by layer (`make antenna-strict`) clean; LEF and Liberty of run 19 committed under `views/`; no net shares a cell's name |
-| `func` / `shift` timing | closed: setup +0.111 ns and hold +0.070 ns over both modes and corners (`runs/signoff.csv`) |
-| `electrical` | closed: every slew, capacitance and fanout limit met, SRAM pins included |
+| clock tree and skew schedule | closed: the clock gates and the 64 write data registers hang on lines of their own from a second root buffer, trimmed to the mean on the extracted layout, tree buffers across a bank from their leaves move to the leaves' side; insertion 2.539 ns, spread 0.466 ns, every SRAM offset within 49 ps and the broadcast registers within 0.035 ns |
+| routing, eco stage, GDS and hand-off views | closed; routing, antenna and LVS clean, and the antenna check by layer (`make antenna-strict`) clean; LEF and Liberty of run 21 (equal to run 22's) committed under `views/`; no net shares a cell's name |
+| `func` / `shift` timing | closed: setup +0.119 ns and hold +0.070 ns over both modes and corners (`runs/signoff.csv`) |
+| `electrical` | closed: every slew, capacitance and fanout limit met; every SRAM pin also within the flow's tighter repair targets (worst input slew 0.435 ns against 0.45) |
 | `rtl`, `equiv`, `crossings` | closed |
 
-Runs 12 to 15 (`runs/`) took the design from run 11 to run 15's state: the rtl check passes after the synthesis fix and the removal of constant and copied register bits (run 12), the read data registers, write data buffers and shared tie cells are planned in the channels, so that no SRAM pin is over its limit (runs 12 and 14), routing keeps off the SRAMs' own metals (run 13), and the eco stage trims the macro taps on extracted parasitics (run 15). Run 16 took the clock gates off the register tree and trims them to the mean, which closed insertion, spread, setup and the clock fanout limit, and sign-off passed. Run 17 moved tree buffers that crossed a bank to their leaves' side. The broadcast offset missed its 0.1 ns in four attempts inside the register tree (run 15's tree-stage moves, 0.127 ns; run 16's gate lines, 0.150 ns before the eco stage; run 16's eco leaf moves, 0.177 ns; run 17's moved tree buffers, 0.148 ns), since bank 0's write data registers lie at its pin edge, west of every branch point of the tree south of the banks. The fifth attempt (run 18) gave those 64 registers two taps of their own on lines from the gate lines' root, and run 19 trims them on the extracted layout by measurement: the broadcast offset closed at 0.040 ns, and insertion fell from 2.675 to 2.552 ns. The eco stage's trim of the low band's taps gate costs setup 0.1 ns on one path (+0.206 to +0.111 ns), which stays positive. The own checks now include an antenna check by layer (`make antenna-strict`), which counts a diode only at the layers that join it.
+Runs 12 to 15 (`runs/`) took the design from run 11 to run 15's state: the rtl check passes after the synthesis fix and the removal of constant and copied register bits (run 12), the read data registers, write data buffers and shared tie cells are planned in the channels, so that no SRAM pin is over its limit (runs 12 and 14), routing keeps off the SRAMs' own metals (run 13), and the eco stage trims the macro taps on extracted parasitics (run 15). Run 16 took the clock gates off the register tree and trims them to the mean, which closed insertion, spread, setup and the clock fanout limit, and sign-off passed. Run 17 moved tree buffers that crossed a bank to their leaves' side. The broadcast offset missed its 0.1 ns in four attempts inside the register tree (run 15's tree-stage moves, 0.127 ns; run 16's gate lines, 0.150 ns before the eco stage; run 16's eco leaf moves, 0.177 ns; run 17's moved tree buffers, 0.148 ns), since bank 0's write data registers lie at its pin edge, west of every branch point of the tree south of the banks. The fifth attempt (run 18) gave those 64 registers two taps of their own on lines from the gate lines' root, and run 19 trims them on the extracted layout by measurement: the broadcast offset closed at 0.040 ns, and insertion fell from 2.675 to 2.552 ns. The eco stage's trim of the low band's taps gate costs setup 0.1 ns on one path (+0.206 to +0.111 ns in run 19, +0.119 ns in run 22), which stays positive. The own checks now include an antenna check by layer (`make antenna-strict`), which counts a diode only at the layers that join it. Run 21 made the eco stage judge SRAM pins against the flow's repair targets rather than the kit's limits, which gave bank 1's `A_WEN` (0.480 ns in runs 19 and 20) a buffer of its own and brought every SRAM input under 0.45 ns; run 22 rebuilt that from an empty build.
 
 Synthesis gives 31,513 logic cells (5,085 registers) against the planned 31,000. The locked `cells = 62000` is a ceiling for the size check, which passes.
 
 ## Releases
 
-Release 1.2 is commit `b5f8a59` (tag `v1.2`), signed off by run 20 (`runs/r20_release.rst`): `make signoff` from an empty build in a clean checkout at that one commit gave SIGNOFF PASS (29 checks) and every own script passed, and `signoff run signoff/alehoof_acq.toml --release` on the same build gave **SIGNOFF PASS** (30 checks; `lock` not applicable in the clean checkout, and the kit's extra DRC rules not run, as for any release over 10,000 cells). Every target is met and `signoff/pending` is empty. One margin is thinner than the flow aims for: the worst SRAM input slew, 0.480 ns on bank 1's `A_WEN`, is within the kit's 0.5952 ns but above the flow's 0.45 ns repair target. Later commits change only the records and documents.
+Release 1.3 is commit `928f118` (tag `v1.3`), signed off by run 22 (`runs/r22_release.rst`): `make signoff` from an empty build in a clean checkout at that one commit gave SIGNOFF PASS (29 checks) and every own script passed, and `signoff run signoff/alehoof_acq.toml --release` on the same build gave **SIGNOFF PASS** (30 checks; `lock` not applicable in the clean checkout, and the kit's extra DRC rules not run, as for any release over 10,000 cells). Every target is met, every SRAM pin is within the flow's repair targets as well as the kit's limits, and `signoff/pending` is empty. Later commits change only the records and documents.
+
+Release 1.2 was commit `b5f8a59`, signed off by run 20 (`runs/r20_release.rst`) with SIGNOFF PASS from `make signoff` and from `signoff run --release`. Its worst SRAM input slew, 0.480 ns on bank 1's `A_WEN`, was within the kit's 0.5952 ns but above the flow's 0.45 ns repair target.
 
 Release 1.1 was commit `c933c05`, signed off by run 17 (`runs/r17_bank_crossings.rst`): `make signoff` from an empty build in a clean checkout gave SIGNOFF PASS (29 checks), and `signoff run signoff/alehoof_acq.toml --release` on the same database gave **SIGNOFF PASS** (30 checks; `lock` not applicable in the clean checkout, and the kit's extra DRC rules not run, as for any release over 10,000 cells). One own target stayed open there: the write broadcast registers of bank 0 stood 0.148 ns from the mean `clk_smp` arrival against 0.1 ns (`signoff/pending` of that commit).
 
