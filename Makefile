@@ -13,6 +13,9 @@ REPORTS     := $(OUT)/reports
 VIEWS       := $(OUT)/views
 
 TAPS        ?= 8
+# Results repeat exactly at a fixed thread count, so NUM_THREADS is part
+# of the keys of the tree, routing and eco stages: every command on one
+# build takes the same value, or those stages run again.
 NUM_THREADS ?= 4
 PYTHON      ?= python3
 CHECK_SCAN  ?= 1
@@ -447,6 +450,8 @@ clean:
 # Pictures
 # ------------------------------------------------------------
 
+# The picture depends on its database, so its NUM_THREADS must be the
+# build's own (see above), or the stages before it run again.
 PICTURE_DB ?= $(OUT)/4_place.odb
 PICTURE    ?= doc/img/placement.png
 

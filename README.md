@@ -38,7 +38,7 @@ make model          # Murphi models of the slot handover and the bank pipeline (
 python3 model/test_model.py   # self-test of the reference model
 ```
 
-`.ci/run` runs `signoff run signoff/alehoof_acq.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through global and detailed placement (which stops on an unconnected supply), `make check-floorplan` (and its bad-input run), and `signoff run --early` on the placed database, which fails on an unconstrained endpoint or a constraint that matches nothing. Build products go to `build/`, which may be a link to a cache folder.
+`.ci/run` runs `signoff run signoff/alehoof_acq.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through global and detailed placement (which stops on an unconnected supply), `make check-floorplan` (and its bad-input run), and `signoff run --early` on the placed database, which fails on an unconstrained endpoint or a constraint that matches nothing. Build products go to `build/`, which may be a link to a cache folder. Give every `make` command on one build the same `NUM_THREADS` (default 4): results repeat exactly at a fixed thread count, so the tree, routing and eco stages take it into their keys and run again under another.
 
 The flow stages are `synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `finish`, `gds` and `views`. Each is redone when the content of its inputs changes. The `eco` stage repairs on parasitics extracted from the routed layout, in `func` and then in `shift`, and routes only the changed nets again. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 
