@@ -55,7 +55,7 @@ The flow stages are `synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `route`
 | routing, eco stage, GDS and hand-off views | closed; routing, antenna and LVS clean, and the antenna check by layer (`make antenna-strict`) clean; LEF and Liberty of run 21 (equal to run 22's) committed under `views/`; no net shares a cell's name |
 | `func` / `shift` timing | closed: setup +0.119 ns and hold +0.070 ns over both modes and corners (`runs/signoff.csv`) |
 | `electrical` | closed: every slew, capacitance and fanout limit met; every SRAM pin also within the flow's tighter repair targets (worst input slew 0.435 ns against 0.45) |
-| `rtl`, `equiv`, `crossings` | closed |
+| `rtl`, `equiv`, `crossings` | closed (sign-off passes). Not all by proof: in `rtl`, 252 of 17,867 compare points, the interpolators' pair sums (`u_interp_*.pair_even`, `pair_odd`) and the mixer products (`mix_*`), are undecided by the solver and rest on 20,000 random cycles, as sign-off notes (run 22); the bench also passes on the final netlist (`gatesim`), which exercises these sums but proves nothing. `rtl` and `equiv` compare with `scan_en` and `test_mode` at 0, and the scan paths are checked by `make scan-shift` |
 
 Runs 12 to 15 (`runs/`) took the design from run 11 to run 15's state: the rtl check passes after the synthesis fix and the removal of constant and copied register bits (run 12), the read data registers, write data buffers and shared tie cells are planned in the channels, so that no SRAM pin is over its limit (runs 12 and 14), routing keeps off the SRAMs' own metals (run 13), and the eco stage trims the macro taps on extracted parasitics (run 15). Run 16 took the clock gates off the register tree and trims them to the mean, which closed insertion, spread, setup and the clock fanout limit, and sign-off passed. Run 17 moved tree buffers that crossed a bank to their leaves' side. The broadcast offset missed its 0.1 ns in four attempts inside the register tree (run 15's tree-stage moves, 0.127 ns; run 16's gate lines, 0.150 ns before the eco stage; run 16's eco leaf moves, 0.177 ns; run 17's moved tree buffers, 0.148 ns), since bank 0's write data registers lie at its pin edge, west of every branch point of the tree south of the banks. The fifth attempt (run 18) gave those 64 registers two taps of their own on lines from the gate lines' root, and run 19 trims them on the extracted layout by measurement: the broadcast offset closed at 0.040 ns, and insertion fell from 2.675 to 2.552 ns. The eco stage's trim of the low band's taps gate costs setup 0.1 ns on one path (+0.206 to +0.111 ns in run 19, +0.119 ns in run 22), which stays positive. The own checks now include an antenna check by layer (`make antenna-strict`), which counts a diode only at the layers that join it. Run 21 made the eco stage judge SRAM pins against the flow's repair targets rather than the kit's limits, which gave bank 1's `A_WEN` (0.480 ns in runs 19 and 20) a buffer of its own and brought every SRAM input under 0.45 ns; run 22 rebuilt that from an empty build.
 
