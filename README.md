@@ -63,7 +63,7 @@ Synthesis gives 31,513 logic cells (5,085 registers) against the planned 31,000.
 
 ## Releases
 
-Release 1.3 is commit `928f118` (tag `v1.3`), signed off by run 22 (`runs/r22_release.rst`): `make signoff` from an empty build in a clean checkout at that one commit gave SIGNOFF PASS (29 checks) and every own script passed, and `signoff run signoff/alehoof_acq.toml --release` on the same build gave **SIGNOFF PASS** (30 checks; `lock` not applicable in the clean checkout, and the kit's extra DRC rules not run, as for any release over 10,000 cells). Every target is met, every SRAM pin is within the flow's repair targets as well as the kit's limits, and `signoff/pending` is empty. Later commits change only the records and documents.
+Release 1.3 is commit `928f118` (tag `v1.3`), signed off by run 22 (`runs/r22_release.rst`): `make signoff` from an empty build in a clean checkout at that one commit gave SIGNOFF PASS (29 checks) and every own script passed, and `signoff run signoff/alehoof_acq.toml --release` on the same build gave **SIGNOFF PASS** (30 checks; `lock` not applicable in the clean checkout, and the kit's extra DRC rules not run, as for any release over 10,000 cells). Every target is met, every SRAM pin is within the flow's repair targets as well as the kit's limits, and `signoff/pending` is empty. Later commits change only records, documents and Makefile comments.
 
 Release 1.2 was commit `b5f8a59`, signed off by run 20 (`runs/r20_release.rst`) with SIGNOFF PASS from `make signoff` and from `signoff run --release`. Its worst SRAM input slew, 0.480 ns on bank 1's `A_WEN`, was within the kit's 0.5952 ns but above the flow's 0.45 ns repair target.
 
