@@ -57,7 +57,7 @@ export PDN_INPUT
 
 OPENROAD := openroad -no_init -exit
 
-.PHONY: all synth scan floorplan pdn place check-floorplan check-floorplan-bad antenna-strict antenna-strict-bad early clean FORCE
+.PHONY: all synth scan floorplan pdn place check-floorplan check-floorplan-bad antenna-strict antenna-strict-bad views-read views-read-bad early clean FORCE
 all: place
 
 # ------------------------------------------------------------
@@ -409,6 +409,46 @@ antenna-strict-bad: $(OUT)/8_final.gds
 	    echo "antenna-strict-bad: the check failed the layout without antenna diodes, as it must"; \
 	fi
 
+# The hand-off views read as an integrator reads them: OpenSTA with the
+# final netlist, the corner's SPEF, the mode's plain SDC and the kit's
+# Liberty, one session per corner and mode (scripts/views_read.tcl). Any
+# negative slack, unread file or uncomputed slack fails.
+STA := sta -no_init -threads $(NUM_THREADS) -exit
+VIEWS_READ_SDC_func  = $(HANDOFF)/$(DESIGN)_func.sdc
+VIEWS_READ_SDC_shift = $(HANDOFF)/$(DESIGN)_shift.sdc
+
+views-read: $(HANDOFF)/$(DESIGN).v
+	status=0; \
+	for view in $(VIEW_SESSIONS); do \
+	    corner=$${view%:*}; mode=$${view#*:}; \
+	    if [ $$mode = func ]; then sdc=$(VIEWS_READ_SDC_func); else sdc=$(VIEWS_READ_SDC_shift); fi; \
+	    CORNER=$$corner MODE=$$mode SDC_FILE=$$sdc HANDOFF_DIR=$(HANDOFF) KIT_LIB=$(KIT_LIB) \
+	        $(STA) scripts/views_read.tcl > $(LOGS)/views_read_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -h "^views_read:" $(LOGS)/views_read_$${mode}_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# The func SDC with the clk_smp period cut from 8.510 to 4.000 ns must
+# fail at the slow corner with a negative setup slack.
+views-read-bad: $(HANDOFF)/$(DESIGN).v
+	@mkdir -p $(OUT)/bad
+	sed -E 's/^(create_clock -name clk_smp -period )[0-9.]+/\14.0000/' $(HANDOFF)/$(DESIGN)_func.sdc \
+	    > $(OUT)/bad/$(DESIGN)_func_fast_clock.sdc
+	@if cmp -s $(HANDOFF)/$(DESIGN)_func.sdc $(OUT)/bad/$(DESIGN)_func_fast_clock.sdc; then \
+	    echo "views-read-bad: the period of clk_smp was not found in the SDC"; exit 1; \
+	fi
+	@if CORNER=slow MODE=func SDC_FILE=$(OUT)/bad/$(DESIGN)_func_fast_clock.sdc HANDOFF_DIR=$(HANDOFF) \
+	    KIT_LIB=$(KIT_LIB) $(STA) scripts/views_read.tcl > $(LOGS)/views_read_bad.log 2>&1; then \
+	    grep -h "^views_read:" $(LOGS)/views_read_bad.log; \
+	    echo "views-read-bad: the read passed with clk_smp at 4 ns"; exit 1; \
+	elif ! grep -Eq "^views_read: FAIL, func slow setup slack -" $(LOGS)/views_read_bad.log; then \
+	    grep -h "^views_read:" $(LOGS)/views_read_bad.log; \
+	    echo "views-read-bad: the read failed without a negative setup slack, so it did not run"; exit 1; \
+	else \
+	    grep -h "^views_read:" $(LOGS)/views_read_bad.log; \
+	    echo "views-read-bad: the read failed with clk_smp at 4 ns, as it must"; \
+	fi
+
 early: $(OUT)/4_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/4_place.odb
 
@@ -441,6 +481,7 @@ own-checks: $(OUT)/8_final.odb
 	scripts/capture_latency.sh 2>&1 | tee $(LOGS)/capture_latency.log || status=1; \
 	$(MAKE) check-floorplan check-floorplan-bad || status=1; \
 	$(MAKE) antenna-strict antenna-strict-bad || status=1; \
+	$(MAKE) views-read views-read-bad || status=1; \
 	exit $$status
 
 clean:
