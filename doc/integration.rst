@@ -21,7 +21,10 @@ interface description.
 
 The figures in this document come from run 22
 (``runs/r22_release.rst``), which signs off release 1.3 from an empty
-build; its views are committed under ``views/``. Its sign-off gives
+build, and the read of the views alone in section 2 from run 23
+(``runs/r23_views_read.rst``), which signs off release 1.4 and rebuilt
+run 22's layout and views byte-equal. The views committed under
+``views/`` are equal to both runs'. Sign-off of each gives
 setup +0.119 ns and hold +0.070 ns over both modes and corners, and
 63.41 mW at the typical corner.
 
@@ -59,11 +62,36 @@ File                             Contents and how it is made
 The timing models are written with the mode's constraints loaded but
 without the ports' driving cell, which would otherwise count into every
 arc. The driving cell is set again before the SDC is written. The SDC
-can be read with the netlist, the SPEF and the kit's Liberty alone. Read
-so in OpenSTA on the views of run 22, it gave the flow's own slack in
-both modes at the slow corner: setup +0.119 ns and hold +0.285 ns in
-``func``, setup +24.728 ns and hold +0.285 ns in ``shift``. The fast
-corner was not read this way.
+can be read with the netlist, the SPEF and the kit's Liberty alone.
+``make views-read`` (``scripts/views_read.tcl``) reads the views so in
+OpenSTA, one session per corner and mode, and fails on a negative slack,
+a slack that is not computed or a file that can't be read; with the
+period of ``clk_smp`` cut to 4 ns in a copy of the ``func`` SDC it fails
+with setup -4.391 ns, as it must (``make views-read-bad``). On the views
+of run 23 (``runs/r23_views_read.rst``) it gave:
+
+======= ====== ============ ==========
+Mode    Corner Setup ns     Hold ns
+======= ====== ============ ==========
+func    slow   +0.119       +0.285
+func    fast   +3.060       +0.089
+shift   slow   +24.728      +0.285
+shift   fast   +27.088      +0.064
+======= ====== ============ ==========
+
+Every figure but one equals the flow's and sign-off's. Hold in ``shift``
+at the fast corner is +0.064 ns here and +0.070 ns in sign-off, on the
+same path (``rd_data[27]`` to ``scan_out[7]``). The port budgets are
+given against the mean clock arrival through a register at that mean,
+named as the reference pin of ``set_input_delay`` and
+``set_output_delay``. The written SDC names the registers found at the
+slow corner (in ``shift``, ``u_interp_lo.pair_even[70]``), and at the
+fast corner that register's clock arrives 6 ps after the register that
+sign-off finds at the fast corner's mean (``u_interp_hi.pair_even[11]``).
+An integrator who reads the SDC at the fast corner thus sees the port
+budgets up to a few picoseconds tighter or looser than sign-off did;
+the same holds in ``func``, where the worst hold path lies inside the
+block and the figure is unchanged.
 
 The LEF and the four Liberty files are also committed under ``views/``,
 each headed by a line that names its generator. Sign-off (check
@@ -311,12 +339,18 @@ timing models                    Port arcs and clock tree paths of the routed bl
                                  not in them. They hold only for the case analysis of their mode.
 SDC                              Port delays name a register clock pin inside the block as
                                  reference pin, so the SDC applies to the netlist and not to the
-                                 timing models.
+                                 timing models. The reference registers are those at the mean
+                                 arrival of the slow corner; read at the fast corner, hold in
+                                 ``shift`` is 6 ps below sign-off's (section 2).
 power and IR drop                Typical corner only (1.2 V, 25 C), with activity from a
                                  simulation without cell delays, so glitch power is left out.
                                  The SRAMs enter the drop analysis through their LEF supply pins
                                  and their typical Liberty power, so the drop inside a macro is
                                  not counted. Both figures are estimates.
+metal fill and density           The block's GDS carries no metal fill, and sign-off's DRC ran
+                                 without the kit's density rules (its note: density was not
+                                 checked). The chip's fill step adds the fill over the block,
+                                 and the chip's density check covers it there.
 abstract LEF                     No antenna figures. Nets that cross the block's edge can break
                                  the antenna rule in the chip's GDS while the chip's own antenna
                                  check passes. The chip should place an ``sg13g2_antennanp``

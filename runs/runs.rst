@@ -37,4 +37,5 @@ ID  Date       Stage       WNS ns  TNS ns  Hold ns  Overflow DRC   Area um2    R
 20  2026-12-25 sign-off    +0.111  0.000   +0.070   0        0     735119      r20_release.rst
 21  2026-12-25 sign-off    +0.119  0.000   +0.070   0        0     735231      r21_sram_margin.rst
 22  2026-12-25 sign-off    +0.119  0.000   +0.070   0        0     735231      r22_release.rst
+23  2026-12-25 sign-off    +0.119  0.000   +0.070   0        0     735231      r23_views_read.rst
 === ========== =========== ======= ======= ======== ======== ===== =========== ==================

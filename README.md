@@ -8,13 +8,13 @@ Alehoof-ACQ is the segmented acquisition memory and band recombiner of one chann
 
 ![Routed layout of alehoof_acq](doc/img/routed.png)
 
-The picture shows the routed design of run 22 (`runs/runs.rst`): the two bank columns with their planned channels, the descriptor SRAM at the south-east corner, and the logic in the south band and the east column.
+The picture shows the routed design of run 22 (`runs/runs.rst`), whose layout run 23 rebuilt byte-equal: the two bank columns with their planned channels, the descriptor SRAM at the south-east corner, and the logic in the south band and the east column.
 
 ## Targets
 
-Sign-off passes and every target is met: `make signoff` from an empty build in a clean checkout at commit `928f118` gave **SIGNOFF PASS** for run 22 (`runs/r22_release.rst`), and every own script passed on its final database with the extracted SPEF. Run 22's layout is byte-equal to run 21's (`runs/r21_sram_margin.rst`), and the figures below are run 22's. `signoff/pending` is empty.
+Sign-off passes and every target is met: `make signoff` from an empty build in a clean checkout at commit `9064650` gave **SIGNOFF PASS** for run 23 (`runs/r23_views_read.rst`), and every own script passed on its final database with the extracted SPEF, the new read of the hand-off views alone (`make views-read`) among them. Run 23's layout is byte-equal to run 22's (`runs/r22_release.rst`) and run 21's (`runs/r21_sram_margin.rst`), and the figures below are run 23's, equal to run 22's. `signoff/pending` is empty.
 
-| Target | Limit | Run 22 | Source |
+| Target | Limit | Run 23 | Source |
 |---|---|---|---|
 | `clk_smp` insertion delay, every sink, offsets included | at most 2.7 ns | 2.539 ns | `make clock-report` |
 | spread of registers without an offset | within 0.6 ns | 0.466 ns | `make clock-report` |
@@ -24,12 +24,13 @@ Sign-off passes and every target is met: `make signoff` from an empty build in a
 | SRAM pin slew and load | kit Liberty limits | 0.435 ns of 0.5952 (flow's repair target 0.45), 39.8 fF of 64 (target 50) | `signoff run` (electrical); flow report |
 | setup and hold, `func`, slow and fast corners | not negative | met: worst setup +0.119 ns (slow), hold +0.089 ns (fast) | `signoff run` (slack); figures from the flow's final timing |
 | setup and hold, `shift`, slow and fast corners | not negative | met: worst hold +0.070 ns (fast) | `signoff run` (slack) |
+| hand-off netlist, SPEF and plain SDC read alone in OpenSTA | not negative | met: `func` +0.119 / +0.089 ns, `shift` hold +0.064 ns (fast; 6 ps below sign-off, see `doc/integration.rst`, section 2) | `make views-read` |
 | RTL against the final netlist | every register paired | passed | `signoff run` (rtl) |
 | sign-off in both modes at both corners | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, `drc` and `lvs` among them) | `signoff run` |
 
 ## Build and test
 
-The project needs the installed `signoff` command (the project's sign-off), Yosys with its built-in `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), and rumur (Debian package, for `make model` only). The PDK is found through `PDK_ROOT` and the flow platform through `FLOW_HOME`.
+The project needs the installed `signoff` command (the project's sign-off), Yosys with its built-in `read_slang`, OpenROAD, OpenSTA (`sta`, for `make views-read`), Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), and rumur (Debian package, for `make model` only). The PDK is found through `PDK_ROOT` and the flow platform through `FLOW_HOME`.
 
 ```
 bash .ci/run        # the test command: bench, coverage, mutants, four-state simulation, flow through placement and its checks
@@ -52,7 +53,7 @@ The flow stages are `synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `route`
 | synthesis (arrays mapped first, every flip-flop kept), scan, fixed outline, power grid | closed |
 | placement with planned bank channels | closed (0 overflow) |
 | clock tree and skew schedule | closed: the clock gates and the 64 write data registers hang on lines of their own from a second root buffer, trimmed to the mean on the extracted layout, tree buffers across a bank from their leaves move to the leaves' side; insertion 2.539 ns, spread 0.466 ns, every SRAM offset within 49 ps and the broadcast registers within 0.035 ns |
-| routing, eco stage, GDS and hand-off views | closed; routing, antenna and LVS clean, and the antenna check by layer (`make antenna-strict`) clean; LEF and Liberty of run 21 (equal to run 22's) committed under `views/`; no net shares a cell's name |
+| routing, eco stage, GDS and hand-off views | closed; routing, antenna and LVS clean, and the antenna check by layer (`make antenna-strict`) clean; LEF and Liberty of run 21 (equal to runs 22's and 23's) committed under `views/`; the netlist, SPEF and plain SDC read alone in OpenSTA at both corners in both modes with no negative slack (`make views-read`, run 23); no net shares a cell's name; the kit's density rules not run, since the block carries no metal fill (`doc/integration.rst`, section 11) |
 | `func` / `shift` timing | closed: setup +0.119 ns and hold +0.070 ns over both modes and corners (`runs/signoff.csv`) |
 | `electrical` | closed: every slew, capacitance and fanout limit met; every SRAM pin also within the flow's tighter repair targets (worst input slew 0.435 ns against 0.45) |
 | `rtl`, `equiv`, `crossings` | closed (sign-off passes). Not all by proof: in `rtl`, 252 of 17,867 compare points, the interpolators' pair sums (`u_interp_*.pair_even`, `pair_odd`) and the mixer products (`mix_*`), are undecided by the solver and rest on 20,000 random cycles, as sign-off notes (run 22); the bench also passes on the final netlist (`gatesim`), which exercises these sums but proves nothing. `rtl` and `equiv` compare with `scan_en` and `test_mode` at 0, and the scan paths are checked by `make scan-shift` |
@@ -63,7 +64,9 @@ Synthesis gives 31,513 logic cells (5,085 registers) against the planned 31,000.
 
 ## Releases
 
-Release 1.3 is commit `928f118` (tag `v1.3`), signed off by run 22 (`runs/r22_release.rst`): `make signoff` from an empty build in a clean checkout at that one commit gave SIGNOFF PASS (29 checks) and every own script passed, and `signoff run signoff/alehoof_acq.toml --release` on the same build gave **SIGNOFF PASS** (30 checks; `lock` not applicable in the clean checkout, and the kit's extra DRC rules not run, as for any release over 10,000 cells). Every target is met, every SRAM pin is within the flow's repair targets as well as the kit's limits, and `signoff/pending` is empty. Later commits change only records, documents and Makefile comments.
+Release 1.4 is commit `9064650` (tag `v1.4`), signed off by run 23 (`runs/r23_views_read.rst`): `make signoff` from an empty build in a clean checkout at that one commit gave SIGNOFF PASS (29 checks) and every own script passed, and `signoff run signoff/alehoof_acq.toml --release` on the same build gave **SIGNOFF PASS** (30 checks; `lock` not applicable in the clean checkout, the kit's extra DRC rules not run, as for any release over 10,000 cells, and its density rules not run, as the block has no metal fill). Its layout and views are release 1.3's; it adds the own check `make views-read`, which reads the hand-off netlist, SPEF and plain SDC with the kit's Liberty alone, one OpenSTA session per corner and mode, and fails on a negative slack. `signoff/pending` is empty and no check or target stays open; the rtl check's 252 compare points that rest on random cycles stand as stated under Status. Later commits change only records and documents.
+
+Release 1.3 was commit `928f118` (tag `v1.3`), signed off by run 22 (`runs/r22_release.rst`): `make signoff` from an empty build in a clean checkout at that one commit gave SIGNOFF PASS (29 checks) and every own script passed, and `signoff run signoff/alehoof_acq.toml --release` on the same build gave **SIGNOFF PASS** (30 checks; `lock` not applicable in the clean checkout, and the kit's extra DRC rules not run, as for any release over 10,000 cells). Every target is met, every SRAM pin is within the flow's repair targets as well as the kit's limits, and `signoff/pending` is empty.
 
 Release 1.2 was commit `b5f8a59`, signed off by run 20 (`runs/r20_release.rst`) with SIGNOFF PASS from `make signoff` and from `signoff run --release`. Its worst SRAM input slew, 0.480 ns on bank 1's `A_WEN`, was within the kit's 0.5952 ns but above the flow's 0.45 ns repair target.
 
