@@ -23,7 +23,8 @@ The figures in this document come from run 22
 (``runs/r22_release.rst``), which signs off release 1.3 from an empty
 build, and the read of the views alone in section 2 from run 23
 (``runs/r23_views_read.rst``), which signs off release 1.4 and rebuilt
-run 22's layout and views byte-equal. The views committed under
+run 22's final DEF, netlist, LEF, Liberty and SDC byte-equal (the GDS
+and SPEF differ only in their dates). The views committed under
 ``views/`` are equal to both runs'. Sign-off of each gives
 setup +0.119 ns and hold +0.070 ns over both modes and corners, and
 63.41 mW at the typical corner.

@@ -8,11 +8,11 @@ Alehoof-ACQ is the segmented acquisition memory and band recombiner of one chann
 
 ![Routed layout of alehoof_acq](doc/img/routed.png)
 
-The picture shows the routed design of run 22 (`runs/runs.rst`), whose layout run 23 rebuilt byte-equal: the two bank columns with their planned channels, the descriptor SRAM at the south-east corner, and the logic in the south band and the east column.
+The picture shows the routed design of run 22 (`runs/runs.rst`), whose final DEF and netlist run 23 rebuilt byte-equal: the two bank columns with their planned channels, the descriptor SRAM at the south-east corner, and the logic in the south band and the east column.
 
 ## Targets
 
-Sign-off passes and every target is met: `make signoff` from an empty build in a clean checkout at commit `9064650` gave **SIGNOFF PASS** for run 23 (`runs/r23_views_read.rst`), and every own script passed on its final database with the extracted SPEF, the new read of the hand-off views alone (`make views-read`) among them. Run 23's layout is byte-equal to run 22's (`runs/r22_release.rst`) and run 21's (`runs/r21_sram_margin.rst`), and the figures below are run 23's, equal to run 22's. `signoff/pending` is empty.
+Sign-off passes and every target is met: `make signoff` from an empty build in a clean checkout at commit `9064650` gave **SIGNOFF PASS** for run 23 (`runs/r23_views_read.rst`), and every own script passed on its final database with the extracted SPEF, the new read of the hand-off views alone (`make views-read`) among them. Run 23's final DEF and netlist are byte-equal to run 22's (`runs/r22_release.rst`) and run 21's (`runs/r21_sram_margin.rst`), and its GDS differs from run 22's only in date records, and the figures below are run 23's, equal to run 22's. `signoff/pending` is empty.
 
 | Target | Limit | Run 23 | Source |
 |---|---|---|---|
