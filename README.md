@@ -12,7 +12,7 @@ The picture shows the routed design of run 22 (`runs/runs.rst`), whose final DEF
 
 ## Targets
 
-Sign-off passes and every target is met: `make signoff` from an empty build in a clean checkout at commit `9064650` gave **SIGNOFF PASS** for run 23 (`runs/r23_views_read.rst`), and every own script passed on its final database with the extracted SPEF, the new read of the hand-off views alone (`make views-read`) among them. Run 23's final DEF and netlist are byte-equal to run 22's (`runs/r22_release.rst`) and run 21's (`runs/r21_sram_margin.rst`), and its GDS differs from run 22's only in date records, and the figures below are run 23's, equal to run 22's. `signoff/pending` is empty.
+Sign-off passes and every target is met: `make signoff` from an empty build in a clean checkout at commit `9064650` gave **SIGNOFF PASS** for run 23 (`runs/r23_views_read.rst`), and every own script passed on its final database with the extracted SPEF, the new read of the hand-off views alone (`make views-read`) among them. Run 23's final DEF and netlist are byte-equal to run 22's (`runs/r22_release.rst`) and run 21's (`runs/r21_sram_margin.rst`), its GDS differs from run 22's only in date records, and the figures below are run 23's, equal to run 22's. `signoff/pending` is empty.
 
 | Target | Limit | Run 23 | Source |
 |---|---|---|---|
