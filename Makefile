@@ -57,7 +57,7 @@ export PDN_INPUT
 
 OPENROAD := openroad -no_init -exit
 
-.PHONY: all synth scan floorplan pdn place check-floorplan check-floorplan-bad antenna-strict antenna-strict-bad views-read views-read-bad early clean FORCE
+.PHONY: all synth scan floorplan pdn place check-floorplan check-floorplan-bad spare-report spare-report-bad antenna-strict antenna-strict-bad views-read views-read-bad early clean FORCE
 all: place
 
 # ------------------------------------------------------------
@@ -76,7 +76,7 @@ INPUTS_synth     = $(RTL_FILES) flow/synth.tcl flow/abc.script
 SETTINGS_synth   = TAPS=$(TAPS) ABC=$(ABC_PERIOD_PS) FILES=$(RTL_FILES) INC=$(RTL_INCLUDES)
 INPUTS_floorplan = $(OUT)/1_synth.v flow/setup.tcl flow/floorplan.tcl $(SDC_PARTS) $(SRAM_VIEWS)
 INPUTS_pdn       = $(PDN_INPUT) flow/setup.tcl flow/pdn.tcl $(SRAM_VIEWS)
-INPUTS_place     = $(OUT)/3_pdn.odb flow/setup.tcl flow/place.tcl flow/bank_channels.tcl flow/scan_stitch.tcl flow/place_report.tcl $(SDC_PARTS) $(SRAM_VIEWS)
+INPUTS_place     = $(OUT)/3_pdn.odb flow/setup.tcl flow/place.tcl flow/bank_channels.tcl flow/spare_recipe.tcl flow/spares.tcl flow/scan_stitch.tcl flow/place_report.tcl $(SDC_PARTS) $(SRAM_VIEWS)
 
 $(STAMPS)/floorplan.sum: $(OUT)/1_synth.v $(SRAM_VIEWS)
 $(STAMPS)/pdn.sum:       $(PDN_INPUT)
@@ -392,6 +392,24 @@ check-floorplan-bad: $(OUT)/4_place.odb
 	    echo "check-floorplan-bad: the check failed the bad floorplan, as it must"; \
 	fi
 
+# Spare clusters of a database: place, contents, use and reach
+# (scripts/spare_report.tcl). A cluster short of a cell, or a spare
+# flip-flop off its chain, fails. With one spare taken out, it must fail.
+SPARE_DB ?= $(OUT)/8_final.odb
+
+spare-report: $(SPARE_DB)
+	SPARE_DB=$(SPARE_DB) $(OPENROAD) scripts/spare_report.tcl 2>&1 | tee $(REPORTS)/spares.txt
+
+spare-report-bad: $(SPARE_DB)
+	@if SPARE_DB=$(SPARE_DB) SPARE_DROP=spare_c05_nand2_1_0 $(OPENROAD) scripts/spare_report.tcl 2>&1 \
+	    | tee $(LOGS)/spare_report_bad.log; then \
+	    echo "spare-report-bad: the report passed a cluster without one of its spares"; exit 1; \
+	elif ! grep -q "^spare_report: cluster 5 holds 2 sg13g2_nand2_1 of 3" $(LOGS)/spare_report_bad.log; then \
+	    echo "spare-report-bad: the report failed without finding the missing spare, so it did not run"; exit 1; \
+	else \
+	    echo "spare-report-bad: the report failed the missing spare, as it must"; \
+	fi
+
 # The final GDS against a copy of the kit's antenna deck that counts a
 # diode only at the layers that already join it (scripts/antenna_strict.sh).
 # With the top's antenna diodes taken out, the check must fail.
@@ -480,6 +498,7 @@ own-checks: $(OUT)/8_final.odb
 	$(MAKE) fourstate fourstate-bad || status=1; \
 	scripts/capture_latency.sh 2>&1 | tee $(LOGS)/capture_latency.log || status=1; \
 	$(MAKE) check-floorplan check-floorplan-bad || status=1; \
+	$(MAKE) spare-report spare-report-bad SPARE_DB=$(OUT)/8_final.odb || status=1; \
 	$(MAKE) antenna-strict antenna-strict-bad || status=1; \
 	$(MAKE) views-read views-read-bad || status=1; \
 	exit $$status

@@ -41,9 +41,10 @@ set_global_routing_layer_adjustment Metal4-TopMetal1   0.15
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
 # ------------------------------------------------------------
-# Scan chains
+# Spare cells and scan chains
 # ------------------------------------------------------------
 
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 release_bank_channel_cells
 
