@@ -87,37 +87,87 @@
     restart_smp();
   endtask
 
-  function automatic real busy_rate(int tag);
-    real lowest;
-    real cycles;
-    real rate;
-    lowest = 1.0e9;
+  // ----------------------------------------------------------
+  // Output rate
+  // ----------------------------------------------------------
+
+  // Port latency: clk_rd edges from the first clk_rd edge after a word's
+  // FIFO write to its transfer. Because clk_rd is the faster clock, at most
+  // one clk_smp edge falls between two clk_rd edges, and only the true
+  // latency places every prompt word on a clk_smp edge of its own.
+  function automatic int port_latency();
+    int found;
+    int count;
+    found = -1;
+    count = 0;
+    for (int k = 0; k < LATENCY_LIMIT; k++)
+      if (latency_fit[k]) begin
+        count++;
+        if (found < 0)
+          found = k;
+      end
+    if (count != 1 || latency_words < 500) begin
+      fail($sformatf("no single port latency fits the %0d prompt words (fitting mask 0x%04h), rate not measured",
+                     latency_words, latency_fit));
+      return -1;
+    end
+    note($sformatf("port latency %0d clk_rd edges, fitted to %0d words", found, latency_words));
+    return found;
+  endfunction
+
+  // clk_smp edge, counted from the start, of the FIFO write of a word
+  // transferred at port edge rd_edge
+  function automatic longint made_at(longint rd_edge, int latency);
+    return smp_before_rd[rd_edge - longint'(latency)];
+  endfunction
+
+  // Lowest over consecutive segments of a tag: samples per clk_smp cycle
+  // from the cycle after the previous LAST word was made to the cycle in
+  // which the segment's own LAST word was made.
+  function automatic real busy_rate(int tag, int latency, output longint worst_cycles);
+    real    lowest;
+    real    rate;
+    longint cycles;
+    lowest       = 1.0e9;
+    worst_cycles = 0;
     for (int i = 1; i < timings.size(); i++)
       if (timings[i].tag == tag && timings[i - 1].tag == tag
           && timings[i].ordinal == timings[i - 1].ordinal + 1) begin
-        cycles = (timings[i].last_time - timings[i - 1].last_time) / smp_period;
-        rate   = real'(timings[i].samples) / cycles;
-        if (rate < lowest)
-          lowest = rate;
+        if (!timings[i].prompt || !timings[i - 1].prompt)
+          fail($sformatf("segment %0d left the FIFO late, its rate is not exact", timings[i].ordinal));
+        cycles = made_at(timings[i].last_edge, latency) - made_at(timings[i - 1].last_edge, latency);
+        rate   = real'(timings[i].samples) / real'(cycles);
+        if (rate < lowest) begin
+          lowest       = rate;
+          worst_cycles = cycles;
+        end
       end
     return lowest;
   endfunction
 
-  function automatic real idle_rate(int tag, int skip);
-    real lowest;
-    real cycles;
-    real rate;
-    int  seen;
-    lowest = 1.0e9;
-    seen   = 0;
+  // Lowest over the segments of a tag after the first skip: samples per
+  // clk_smp cycle from the cycle in which the first DATA word was made to
+  // the cycle in which the LAST word was made, both included.
+  function automatic real idle_rate(int tag, int skip, int latency, output longint worst_cycles);
+    real    lowest;
+    real    rate;
+    longint cycles;
+    int     seen;
+    lowest       = 1.0e9;
+    worst_cycles = 0;
+    seen         = 0;
     for (int i = 0; i < timings.size(); i++)
       if (timings[i].tag == tag) begin
         seen++;
         if (seen > skip) begin
-          cycles = (timings[i].last_time - timings[i].first_data_time) / smp_period;
-          rate   = real'(timings[i].samples) / cycles;
-          if (rate < lowest)
-            lowest = rate;
+          if (!timings[i].prompt)
+            fail($sformatf("segment %0d left the FIFO late, its rate is not exact", timings[i].ordinal));
+          cycles = made_at(timings[i].last_edge, latency) - made_at(timings[i].first_data_edge, latency) + 1;
+          rate   = real'(timings[i].samples) / real'(cycles);
+          if (rate < lowest) begin
+            lowest       = rate;
+            worst_cycles = cycles;
+          end
         end
       end
     return lowest;
@@ -176,17 +226,18 @@
         fail($sformatf("no segment starts in bank phase %0d", i));
   endtask
 
-  // out_rate_busy: for every segment after the first of a phase, its output
-  // samples divided by the clk_smp cycles from the previous segment's LAST
-  // word to its own LAST word, both taken at the rd_data port. The triggers
-  // come faster than the readout, so the sequencer never waits for a closed
-  // segment and every slot stays open, with capture writing every cycle.
+  // The triggers come faster than the readout, so the sequencer never waits
+  // for a closed segment and every slot stays open, with capture writing
+  // every cycle.
   task automatic run_workload();
     longint cycle;
     longint start;
     real    rate_small;
     real    rate_large;
     real    rate;
+    int     latency;
+    longint cycles_small;
+    longint cycles_large;
     bring_up();
     ready_mode = READY_HIGH;
     start      = cyc_now;
@@ -220,10 +271,15 @@
     wait_segments(71, 12000);
     drain(4000);
 
-    rate_small = busy_rate(1);
-    rate_large = busy_rate(2);
-    rate       = rate_small < rate_large ? rate_small : rate_large;
-    note($sformatf("busy rate %0.4f at k = 4, %0.4f at k = 8", rate_small, rate_large));
+    latency    = port_latency();
+    rate       = 0.0;
+    if (latency >= 0) begin
+      rate_small = busy_rate(1, latency, cycles_small);
+      rate_large = busy_rate(2, latency, cycles_large);
+      rate       = rate_small < rate_large ? rate_small : rate_large;
+      note($sformatf("busy rate %0.4f at k = 4 (%0d cycles), %0.4f at k = 8 (%0d cycles)",
+                     rate_small, cycles_small, rate_large, cycles_large));
+    end
     $display("FIGURE out_rate_busy %0.4f", rate);
     $display("FIGURE cycles %0d", cyc_now - start);
     if (rate < 1.9)
@@ -234,13 +290,13 @@
   // idle
   // ----------------------------------------------------------
 
-  // out_rate_idle: output samples of a segment divided by the clk_smp cycles
-  // from its first DATA word to its LAST word at the port, with capture
-  // disarmed. The first segment is left out, because its first words wait
-  // in the FIFO while the readout is held.
+  // The first segment is left out of out_rate_idle, because its first words
+  // wait in the FIFO while the readout is held.
   task automatic run_idle();
     longint    last;
     real       rate;
+    int        latency;
+    longint    cycles;
     bit [31:0] low;
     bit [31:0] high;
     bring_up();
@@ -254,7 +310,12 @@
     ready_mode  = READY_HIGH;
     wait_segments(3, 8000);
     drain(4000);
-    rate = idle_rate(1, 1);
+    latency = port_latency();
+    rate    = 0.0;
+    if (latency >= 0) begin
+      rate = idle_rate(1, 1, latency, cycles);
+      note($sformatf("idle rate %0.4f, lowest segment made in %0d cycles", rate, cycles));
+    end
     $display("FIGURE out_rate_idle %0.4f", rate);
     if (rate < 2.0)
       fail($sformatf("output rate with capture idle is %0.4f, 2.0 required", rate));

@@ -18,6 +18,7 @@ module alehoof_acq_tb;
   localparam int  FREE_MARGIN    = 16;
   localparam int  SMP_DROP_EDGES = 6;
   localparam int  MAX_CANDIDATES = 12;
+  localparam int  LATENCY_LIMIT  = 16;
 
   localparam int RESP_OKAY  = 0;
   localparam int RESP_ERROR = 1;
@@ -176,11 +177,37 @@ module alehoof_acq_tb;
   real phase_rd;
   real phase_scan;
 
+  function automatic longint greatest_divisor(longint a, longint b);
+    longint rest;
+    while (b != 0) begin
+      rest = a % b;
+      a    = b;
+      b    = rest;
+    end
+    return a;
+  endfunction
+
+  // clk_rd is moved by 1 ps when one of its rising edges would fall on a
+  // rising edge of clk_smp. The output rate is read back from the port
+  // through the order of the two clocks' edges, which such a tie leaves to
+  // the simulator.
   task automatic start_clocks();
+    longint smp_half;
+    longint rd_half;
+    longint offset;
+    longint divisor;
     phase_smp      = real'(random_range(0, 999)) / 1000.0 * smp_period;
     phase_h        = real'(random_range(0, 999)) / 1000.0 * hclk_period;
     phase_rd       = real'(random_range(0, 999)) / 1000.0 * rd_period;
     phase_scan     = real'(random_range(0, 999)) / 1000.0 * scan_period;
+
+    smp_half = longint'($rtoi($floor(smp_period * 500.0 + 0.5)));
+    rd_half  = longint'($rtoi($floor(rd_period * 500.0 + 0.5)));
+    offset   = longint'($rtoi($floor(phase_smp * 1000.0 + 0.5))) + smp_half
+             - longint'($rtoi($floor(phase_rd * 1000.0 + 0.5))) - rd_half;
+    divisor  = greatest_divisor(2 * smp_half, 2 * rd_half);
+    if (divisor > 1 && offset % divisor == 0)
+      phase_rd += 0.001;
     clocks_running = 1;
   endtask
 
@@ -251,6 +278,7 @@ module alehoof_acq_tb;
   // edge c. Its timestamp counts from the last adc_sync beat at or before c,
   // which is epoch_base for every beat since the latest one.
   longint    cyc_now;
+  real       cyc_time;
   longint    epoch_base;
   bit        stamp_known;
 
@@ -365,6 +393,7 @@ module alehoof_acq_tb;
     forever begin
       @(posedge smp_clock);
       cyc_now++;
+      cyc_time = $realtime;
       if (sync_on(cyc_now))
         sync_edge_time = $realtime;
       #1;
@@ -932,10 +961,13 @@ module alehoof_acq_tb;
     int     gen;
   } seg_t;
 
+  // Port edges (clk_rd cycle numbers) of a segment's first DATA word and
+  // LAST word, and whether both left the FIFO at once.
   typedef struct {
     int     ordinal;
-    real    first_data_time;
-    real    last_time;
+    longint first_data_edge;
+    longint last_edge;
+    bit     prompt;
     int     samples;
     int     tag;
   } timing_t;
@@ -954,7 +986,8 @@ module alehoof_acq_tb;
   bit        pred_alive [MAX_CANDIDATES];
   int        pred_count;
   bit        pred_broken;
-  real       seg_first_data_time;
+  longint    seg_first_data_edge;
+  bit        seg_first_data_prompt;
   timing_t   timings [$];
   int        measure_tag;
   int        words_accepted;
@@ -969,6 +1002,10 @@ module alehoof_acq_tb;
   int        stall_pos;
 
   longint    rd_cycle;
+  longint    smp_before_rd [longint];
+  bit        rd_prompt;
+  bit [LATENCY_LIMIT-1:0] latency_fit;
+  int        latency_words;
   bit        prev_valid;
   bit        prev_ready;
   bit [31:0] prev_data;
@@ -1319,7 +1356,8 @@ module alehoof_acq_tb;
     end
     segs[stream_seg].accepted = 1;
     segs[stream_seg].free_cyc = cyc_now + 1;
-    timings.push_back('{ordinal: stream_seg, first_data_time: seg_first_data_time, last_time: $realtime,
+    timings.push_back('{ordinal: stream_seg, first_data_edge: seg_first_data_edge, last_edge: rd_cycle,
+                        prompt: seg_first_data_prompt && rd_prompt,
                         samples: 2 * (segs[stream_seg].words - 2), tag: measure_tag});
     segments_done++;
     stream_seg++;
@@ -1414,8 +1452,10 @@ module alehoof_acq_tb;
       stream_pos = 2;
     end else begin
       position = stream_pos - 2;
-      if (position == 0)
-        seg_first_data_time = $realtime;
+      if (position == 0) begin
+        seg_first_data_edge   = rd_cycle;
+        seg_first_data_prompt = rd_prompt;
+      end
       any = 0;
       for (int c = 0; c < pred_count; c++) begin
         if (pred_alive[c] && pred[c][position] != word)
@@ -1458,10 +1498,20 @@ module alehoof_acq_tb;
       rd_cycle++;
       valid = rd_valid;
       data  = rd_data;
+      smp_before_rd[rd_cycle] = cyc_now - (cyc_time == $realtime ? 1 : 0);
 
       // test_mode holds the internal resets released
       rd_held  = rst_rd_n !== 1'b1 && !test_mode;
       smp_held = rst_smp_n !== 1'b1 && !test_mode;
+
+      // An edge without rd_valid, with rd_ready high, follows an edge at
+      // which the read side had no word. From there on, as long as rd_ready
+      // stays high, every word is transferred a fixed number of clk_rd
+      // edges after its FIFO write.
+      if (!bench_started || rd_held || smp_held || test_mode || rd_ready !== 1'b1)
+        rd_prompt = 0;
+      else if (valid !== 1'b1)
+        rd_prompt = 1;
 
       if (stream_flush_pending && rd_cycle >= stream_flush_edge) begin
         stream_flush_pending = 0;
@@ -1492,6 +1542,14 @@ module alehoof_acq_tb;
       end
       if (rd_release_guard > 0)
         rd_release_guard--;
+
+      if (transfer && rd_prompt && measure_tag != 0) begin
+        latency_words++;
+        for (int k = 0; k < LATENCY_LIMIT; k++)
+          if (!smp_before_rd.exists(rd_cycle - k - 1)
+              || smp_before_rd[rd_cycle - k] - smp_before_rd[rd_cycle - k - 1] != 1)
+            latency_fit[k] = 0;
+      end
 
       if (transfer) begin
         accept_word(data);
@@ -1820,6 +1878,10 @@ module alehoof_acq_tb;
     ready_stall    = 0;
     stall_armed    = 0;
     rd_cycle       = 0;
+    cyc_time       = -1.0;
+    rd_prompt      = 0;
+    latency_fit    = '1;
+    latency_words  = 0;
     prev_valid     = 0;
     prev_ready     = 0;
     prev_data      = 0;
