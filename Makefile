@@ -18,6 +18,7 @@ TAPS        ?= 8
 # build takes the same value, or those stages run again.
 NUM_THREADS ?= 4
 PYTHON      ?= python3
+RTL_DIR     ?= rtl
 CHECK_SCAN  ?= 1
 
 KIT_LIB     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -26,7 +27,9 @@ KIT_LIB     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 # Inputs
 # ------------------------------------------------------------
 
-design_list  = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json")).get("$(1)") or []))' 2>/dev/null)
+# The ECO's make reads the patched copy's design.json.
+DESIGN_JSON ?= design.json
+design_list  = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("$(1)") or []))' 2>/dev/null)
 RTL_FILES    ?= $(call design_list,files)
 RTL_INCLUDES ?= $(call design_list,inc)
 
@@ -53,6 +56,7 @@ export ABC_PERIOD_PS
 export MACRO_LIB_DIR = $(VIEWS)
 export SDC_FILES     = $(FUNC_SDC)
 export CHECK_SCAN
+export DESIGN_JSON
 export PDN_INPUT
 
 OPENROAD := openroad -no_init -exit
@@ -313,11 +317,33 @@ $(OUT)/7_eco.odb: $(STAMPS)/eco.sum
 	cat $(REPORTS)/eco_func.txt $(REPORTS)/eco_shift.txt $(REPORTS)/7_route_func_timing.txt \
 	    $(REPORTS)/7_eco_func_timing.txt $(REPORTS)/7_eco_shift_timing.txt
 
+ifeq ($(ECO),)
 finish: $(OUT)/8_final.odb
 
 $(OUT)/8_final.odb $(OUT)/8_final.def $(OUT)/8_final.v &: $(STAMPS)/finish.sum
 	$(TIMED) $(REPORTS)/finish.time $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/8_finish.log
 	cat $(REPORTS)/finish.txt $(REPORTS)/finish.time
+else
+
+# In the ECO's make the final database is the base's with the change
+# made on its spare cells (eco/$(ECO)/eco.tcl), in metal only. The chains
+# are the base's, so the scan simulation reads the base's chain files.
+INPUTS_eco_$(ECO)   = $(BASE_OUT)/8_final.odb flow/setup.tcl eco/$(ECO)/eco.tcl $(SDC_PARTS) $(SRAM_VIEWS)
+SETTINGS_eco_$(ECO) = THREADS=$(NUM_THREADS)
+
+$(STAMPS)/eco_$(ECO).sum: $(BASE_OUT)/8_final.odb $(SRAM_VIEWS)
+
+$(OUT)/8_final.odb $(OUT)/8_final.def $(OUT)/8_final.v &: $(STAMPS)/eco_$(ECO).sum
+	BASE_DIR=$(BASE_OUT) $(TIMED) $(REPORTS)/eco_$(ECO).time \
+	    $(OPENROAD) eco/$(ECO)/eco.tcl 2>&1 | tee $(LOGS)/9_eco_$(ECO).log
+	EXTRACT_DB=$(OUT)/8_final.odb SPEF_PREFIX=$(OUT)/8_final \
+	    $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/9_eco_extract_func.log
+	EXTRACT_DB=$(OUT)/8_final.odb SPEF_PREFIX=$(OUT)/8_final SDC_FILES=$(SHIFT_SDC) \
+	    $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/9_eco_extract_shift.log
+	cp $(BASE_OUT)/scan_chains.order $(OUT)/scan_chains.order
+	cp $(BASE_OUT)/reports/scan_chains.txt $(REPORTS)/scan_chains.txt
+	cat $(REPORTS)/eco_$(ECO).txt $(REPORTS)/8_final_func_timing.txt $(REPORTS)/8_final_shift_timing.txt
+endif
 
 gds: $(OUT)/8_final.gds
 
@@ -377,13 +403,16 @@ $(HANDOFF)/$(DESIGN).v: $(STAMPS)/views.sum
 # Checks
 # ------------------------------------------------------------
 
-check-floorplan: $(OUT)/4_place.odb
-	PLACED_DB=$(OUT)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+# The ECO moves no cell, so its make checks the base's placed database.
+PLACED_DB ?= $(OUT)/4_place.odb
+
+check-floorplan: $(PLACED_DB)
+	PLACED_DB=$(PLACED_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # A placed database with one bank rotated and one ADC pin moved north
 # must fail the floorplan check.
-check-floorplan-bad: $(OUT)/4_place.odb
-	PLACED_DB=$(OUT)/4_place.odb BAD_DB=$(OUT)/bad/4_place_bad.odb \
+check-floorplan-bad: $(PLACED_DB)
+	PLACED_DB=$(PLACED_DB) BAD_DB=$(OUT)/bad/4_place_bad.odb \
 	    $(OPENROAD) scripts/make_bad_floorplan.tcl 2>&1 | tee $(LOGS)/make_bad_floorplan.log
 	@if PLACED_DB=$(OUT)/bad/4_place_bad.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	    | tee $(LOGS)/check_floorplan_bad.log; then \
@@ -481,12 +510,102 @@ early: $(OUT)/4_place.odb
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff own-checks
-signoff: $(OUT)/8_final.gds views
+.PHONY: signoff signoff-base eco-src eco-build eco-signoff own-checks
+
+# The base alone, as release 1.5 was signed off
+signoff-base: $(OUT)/8_final.gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------
+# Metal-only ECO
+# ------------------------------------------------------------
+
+# The change of eco/$(ECO_NAME)/ is made on the base's routed database in
+# a make of its own, whose OUT is the ECO folder and whose sources are a
+# copy of rtl/, tb/, model/ and design.json with the ECO's patches
+# applied. rtl/, tb/ and the flow stay as the base's, so that the base is
+# rebuilt exactly. make signoff builds the base to GDS, then the ECO, and
+# signs off the ECO.
+ECO_NAME    := lost
+BASE_OUT    := build/$(DESIGN)
+ECO_OUT     := build/$(DESIGN)_eco
+ECO_SRC     := $(ECO_OUT)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_MAKE     = $(MAKE) OUT=$(ECO_OUT) ECO=$(ECO_NAME) DESIGN_JSON=$(ECO_SRC)/design.json \
+    RTL_DIR=$(ECO_SRC)/rtl PLACED_DB=$(BASE_OUT)/4_place.odb
+
+eco-src: $(ECO_SRC)/design.json
+
+# Paths in the copy's design.json are made relative to the project root,
+# where the sign-off command and the scripts run.
+$(ECO_SRC)/design.json: design.json $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.svh model/*.py)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	sed -i -E -e 's#"(rtl|tb|model)/#"$(ECO_SRC)/\1/#g' -e 's#"tb"#"$(ECO_SRC)/tb"#g' $@
+
+ifeq ($(ECO),)
+signoff: $(OUT)/8_final.gds $(ECO_SRC)/design.json
+	$(ECO_MAKE) eco-signoff
+
+eco-build: $(OUT)/8_final.gds $(ECO_SRC)/design.json
+	$(ECO_MAKE) $(ECO_OUT)/8_final.gds views
+else
+eco-signoff: $(OUT)/8_final.gds views $(OUT)/1_synth.v
+	status=0; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) gds-base-layers gds-base-layers-bad || status=1; \
+	exit $$status
+endif
+
+# ------------------------------------------------------------
+# Base layers of the ECO
+# ------------------------------------------------------------
+
+# A metal-only ECO leaves every layer below Metal1 as the base drew it.
+# Each layer of ECO_GDS is compared with BASE_GDS by an XOR of its
+# flattened geometry, the layers named and classed from the kit's layer
+# properties and layer map. Metal and via changes are listed, and a base
+# layer that differs or a layer that the kit doesn't name fails.
+BASE_GDS ?= $(BASE_OUT)/8_final.gds
+ECO_GDS  ?= $(OUT)/8_final.gds
+GDS_BASE_LAYERS = $(KLAYOUT_PYTHON) scripts/gds_base_layers.py --top $(DESIGN) --threads $(NUM_THREADS) \
+    --map $(PLATFORM_DIR)/sg13g2.map --layer-properties $(PLATFORM_DIR)/sg13g2.lyp
+GDS_MOVED_CELL = $(OUT)/bad/$(DESIGN)_moved_cell.gds
+
+.PHONY: gds-base-layers gds-base-layers-bad
+gds-base-layers: $(BASE_GDS) $(ECO_GDS)
+	@if [ "$(abspath $(BASE_GDS))" = "$(abspath $(ECO_GDS))" ]; then \
+	    echo "gds_base_layers: FAIL, BASE_GDS and ECO_GDS are the same file"; exit 1; \
+	fi
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(TIMED) $(REPORTS)/gds_base_layers.time $(GDS_BASE_LAYERS) --base $(BASE_GDS) --eco $(ECO_GDS) \
+	    2>&1 | tee $(LOGS)/gds_base_layers.log
+	cat $(REPORTS)/gds_base_layers.time
+
+# One standard cell of the ECO layout moved by one site (0.48 um) must
+# fail on the base layers.
+gds-base-layers-bad: $(BASE_GDS) $(ECO_GDS)
+	@mkdir -p $(OUT)/bad $(LOGS)
+	$(KLAYOUT_PYTHON) scripts/gds_base_layers_bad.py $(ECO_GDS) $(GDS_MOVED_CELL) --change moved --top $(DESIGN) \
+	    --map $(PLATFORM_DIR)/sg13g2.map --layer-properties $(PLATFORM_DIR)/sg13g2.lyp
+	@if $(GDS_BASE_LAYERS) --base $(BASE_GDS) --eco $(GDS_MOVED_CELL) > $(LOGS)/gds_base_layers_bad.log 2>&1; then \
+	    grep -h "^gds_base_layers:" $(LOGS)/gds_base_layers_bad.log; \
+	    echo "gds-base-layers-bad: the check passed a layout with one cell moved by one site"; exit 1; \
+	elif ! grep -q "^gds_base_layers: FAIL, base layers differ: " $(LOGS)/gds_base_layers_bad.log; then \
+	    grep -h "^gds_base_layers:" $(LOGS)/gds_base_layers_bad.log; \
+	    echo "gds-base-layers-bad: the check failed without a base-layer difference, so it did not compare"; exit 1; \
+	else \
+	    grep -h "^gds_base_layers:" $(LOGS)/gds_base_layers_bad.log; \
+	    echo "gds-base-layers-bad: the check failed the layout with one cell moved by one site, as it must"; \
+	fi
 
 own-checks: $(OUT)/8_final.odb
 	status=0; \
@@ -496,7 +615,7 @@ own-checks: $(OUT)/8_final.odb
 	$(MAKE) scan-shift SCAN_DB=$(OUT)/8_final.odb || status=1; \
 	$(MAKE) scan-shift-bad SCAN_DB=$(OUT)/8_final.odb || status=1; \
 	$(MAKE) fourstate fourstate-bad || status=1; \
-	scripts/capture_latency.sh 2>&1 | tee $(LOGS)/capture_latency.log || status=1; \
+	RTL_DIR=$(RTL_DIR) scripts/capture_latency.sh 2>&1 | tee $(LOGS)/capture_latency.log || status=1; \
 	$(MAKE) check-floorplan check-floorplan-bad || status=1; \
 	$(MAKE) spare-report spare-report-bad SPARE_DB=$(OUT)/8_final.odb || status=1; \
 	$(MAKE) antenna-strict antenna-strict-bad || status=1; \

@@ -22,6 +22,7 @@ while [[ $# -gt 0 ]]; do
 done
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+rtl=${RTL_DIR:-rtl}
 work=build/capture_latency
 mkdir -p "$work"
 
@@ -34,7 +35,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --top-module capture_latency_tb --Mdir "$work/obj" -o capture_latency_tb \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-    rtl/sram_512x64.sv rtl/capture.sv rtl/bank_array.sv \
+    "$rtl/sram_512x64.sv" "$rtl/capture.sv" "$rtl/bank_array.sv" \
     tests/capture_latency_tb.sv > "$work/build.log" 2>&1 \
     || { tail -20 "$work/build.log"; echo "capture_latency: FAIL, bench does not build"; exit 1; }
 

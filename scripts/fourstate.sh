@@ -29,8 +29,9 @@ mkdir -p "$work"
 # take the kit's models. The SRAMs take the kit's functional models.
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-[[ ${#rtl[@]} -gt 0 ]] || { echo "fourstate: FAIL, no RTL files in design.json"; exit 1; }
+design=${DESIGN_JSON:-design.json}
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+[[ ${#rtl[@]} -gt 0 ]] || { echo "fourstate: FAIL, no RTL files in $design"; exit 1; }
 
 iverilog -g2012 -DFUNCTIONAL "${defines[@]}" -s fourstate_tb -o "$work/fourstate.vvp" \
     "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
