@@ -12,6 +12,12 @@ LOGS        := $(OUT)/logs
 REPORTS     := $(OUT)/reports
 VIEWS       := $(OUT)/views
 
+# The base's build, and the metal-only ECO's (section 6 below)
+BASE_OUT    := build/$(DESIGN)
+ECO_NAME    := lost
+ECO_OUT     := build/$(DESIGN)_eco
+ECO_SRC     := $(ECO_OUT)/src
+
 TAPS        ?= 8
 # Results repeat exactly at a fixed thread count, so NUM_THREADS is part
 # of the keys of the tree, routing and eco stages: every command on one
@@ -529,10 +535,6 @@ signoff-base: $(OUT)/8_final.gds views
 # applied. rtl/, tb/ and the flow stay as the base's, so that the base is
 # rebuilt exactly. make signoff builds the base to GDS, then the ECO, and
 # signs off the ECO.
-ECO_NAME    := lost
-BASE_OUT    := build/$(DESIGN)
-ECO_OUT     := build/$(DESIGN)_eco
-ECO_SRC     := $(ECO_OUT)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
 ECO_MAKE     = $(MAKE) OUT=$(ECO_OUT) ECO=$(ECO_NAME) DESIGN_JSON=$(ECO_SRC)/design.json \
     RTL_DIR=$(ECO_SRC)/rtl PLACED_DB=$(BASE_OUT)/4_place.odb
