@@ -36,8 +36,10 @@ KIT_LIB     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 # The ECO's make reads the patched copy's design.json.
 DESIGN_JSON ?= design.json
 design_list  = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("$(1)") or []))' 2>/dev/null)
-RTL_FILES    ?= $(call design_list,files)
-RTL_INCLUDES ?= $(call design_list,inc)
+# Taken from DESIGN_JSON and not from the environment, which the ECO's
+# make inherits from the base's.
+RTL_FILES    := $(call design_list,files)
+RTL_INCLUDES := $(call design_list,inc)
 
 FUNC_SDC  := constraints/func/alehoof_acq.sdc
 SHIFT_SDC := constraints/shift/alehoof_acq.sdc
