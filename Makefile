@@ -398,9 +398,11 @@ check-floorplan-bad: $(OUT)/4_place.odb
 SPARE_DB ?= $(OUT)/8_final.odb
 
 spare-report: $(SPARE_DB)
+	@mkdir -p $(REPORTS)
 	SPARE_DB=$(SPARE_DB) $(OPENROAD) scripts/spare_report.tcl 2>&1 | tee $(REPORTS)/spares.txt
 
 spare-report-bad: $(SPARE_DB)
+	@mkdir -p $(LOGS)
 	@if SPARE_DB=$(SPARE_DB) SPARE_DROP=spare_c05_nand2_1_0 $(OPENROAD) scripts/spare_report.tcl 2>&1 \
 	    | tee $(LOGS)/spare_report_bad.log; then \
 	    echo "spare-report-bad: the report passed a cluster without one of its spares"; exit 1; \

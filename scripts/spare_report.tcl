@@ -18,6 +18,7 @@ if {[info exists ::env(SPARE_DROP)]} {
     if {$victim eq "NULL"} {
         error "spare_report: $::env(SPARE_DROP) not found"
     }
+    $victim setDoNotTouch 0
     odb::dbInst_destroy $victim
     puts "spare_report: $::env(SPARE_DROP) removed for the bad case"
 }
