@@ -643,3 +643,17 @@ PICTURE    ?= doc/img/placement.png
 picture: $(PICTURE_DB)
 	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=$(PICTURE) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) scripts/layout_picture.tcl
+
+# Spare clusters are marked on the routed layout, with the spares that
+# an ECO used filled in (scripts/spare_picture.py). The ECO's picture
+# comes from make spare-picture OUT=build/alehoof_acq_eco.
+SPARE_PICTURE_GDS ?= $(OUT)/8_final.gds
+SPARE_PICTURE_DEF ?= $(OUT)/8_final.def
+SPARE_PICTURE     ?= doc/img/spares.png
+
+.PHONY: spare-picture
+spare-picture: $(SPARE_PICTURE_GDS) $(SPARE_PICTURE_DEF)
+	mkdir -p $(dir $(SPARE_PICTURE))
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/spare_picture.py \
+	    --gds $(SPARE_PICTURE_GDS) --def $(SPARE_PICTURE_DEF) \
+	    --lyp $(PLATFORM_DIR)/sg13g2.lyp --png $(SPARE_PICTURE)
