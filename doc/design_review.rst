@@ -263,3 +263,145 @@ run 11 unless a row names another run.
        unknown before the first write. The testbench compares only
        descriptors that it has seen written.
      - ``test=full``, ``test=idle``
+
+3 Spare cells and the STATUS.LOST change
+========================================
+
+Before the spares were built, the spare and ECO sections of the
+implementation plan and the definition of ``STATUS.LOST`` were reviewed
+by a reviewer who had only those and the requirements, working concrete
+cases through the gate mapping and the spare plan. Its findings are
+listed below with the run or check that covers each. Run 24 built release
+1.5, the base with spares, and run 26 released the change (release 1.6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Case
+     - Severity
+     - Answer
+     - Covered by
+   * - E1
+     - The next-state mapping (mux selected by ``CTRL.ARM``) traced for a
+       trigger with every slot full, disarmed, a slot open, ARM written 1
+       while 1, ARM written 0, and a re-arm write in the cycle of a
+       trigger. The algebra holds, but three points were not stated: which
+       ARM value counts in the write cycle, whether ARM rises other than by
+       a write, and whether ARM clears itself.
+     - clarification
+     - ARM changes only by a write to ``CTRL``. A trigger counts against
+       ARM's value in its own cycle, so a trigger in the cycle of the
+       re-arm write finds ARM at 0 and is not lost. Stated in the
+       specification, section 4.2, and the interface, section 7.2.
+     - ``test=lost``; ``rtl`` and ``gatesim`` of run 26
+   * - E2
+     - ``open_next`` stands for ``slot_avail`` only if the open flag's next
+       state with no slot open is exactly ``CTRL.ARM & slot_avail``.
+     - risk
+     - It is: the open flag is set by ``CTRL.ARM & !open & slot_avail``
+       and cleared only while it is 1 (plan, section 9.3). The ``rtl``
+       check proves the ECO netlist against the patched RTL register by
+       register.
+     - ``rtl`` and ``equiv`` of run 26
+   * - E3
+     - A trigger in the cycle in which a slot is freed, and in the cycle
+       in which a segment closes.
+     - clarification
+     - Defined in the specification, section 4.2: the freeing cycle still
+       counts every slot occupied, so the trigger sets ``LOST``; the
+       closing cycle has a slot open, so it does not.
+     - ``test=lost``
+   * - E4
+     - The flag's reset: only ``rst_smp_n``, not ``hresetn`` or
+       ``rst_rd_n``.
+     - clarification
+     - The spare flip-flop takes the ``clk_smp`` reset of the control
+       registers, which comes from ``rst_smp_n`` alone (its own
+       synchroniser). Recovery and removal on its ``RESET_B`` are timed by
+       sign-off like every register's.
+     - ``test=lost``; ``slack`` of run 26
+   * - E5
+     - The ``STATUS`` decode found where it meets ``capture_busy`` could be
+       a partial decode, which would put the flag on other registers'
+       reads.
+     - defect (method)
+     - The net is the full decode in this netlist, and the ECO's ``rtl``
+       and ``equiv`` checks prove the read data of every register. The
+       bench's register runs read the other registers with the flag set
+       on the ECO netlist.
+     - ``rtl``, ``equiv`` and ``gatesim`` of run 26
+   * - E6
+     - Polarity of the o21ai and what bit 2 carries in the base.
+     - clarification
+     - Bit 2 of ``STATUS`` is 0 in the base, and the first input of the
+       o21ai carries the OR of bit 2 of every other register's read data.
+       Plan, section 9.3.
+     - ``rtl`` of run 26
+   * - E7
+     - Clock of the read path, and a read in the set cycle.
+     - clarification
+     - The control registers and the read data register are on
+       ``clk_smp``, so the flag is no crossing and is taken with the other
+       fields.
+     - ``crossings`` of run 26; ``test=lost``
+   * - E8
+     - The ECO must lift dont_touch before it connects a spare, and the
+       spare flip-flops do have a timed path (scan shift), which repair
+       may buffer.
+     - defect
+     - The ECO script lifts dont_touch on each spare that it takes and on
+       each tie net that it changes, and sets it again on the tie nets.
+       The plan now names the scan path, and the spare report checks every
+       cluster's masters and counts.
+     - ``make spare-report`` of runs 24 and 26
+   * - E9
+     - Hold and setup of the new paths on the scheduled clock tree: the
+       spare flop's leaf may be late of its sources.
+     - risk
+     - Judged on the extracted ECO layout in both modes and corners.
+     - ``slack`` of run 26
+   * - E10
+     - Whether one cluster reaches both the capture and the control
+       logic, and how "nearest" is defined.
+     - risk
+     - The joined pins lie within about 400 um of each other in the
+       south band. "Nearest" is the first free flip-flop of the cluster
+       nearest the mean place of the joined pins (plan, section 9.1).
+     - ``eco_lost`` report of run 26
+   * - E11
+     - Destroying and routing again every net whose pins changed throws
+       away their routing, and diodes can't be added.
+     - risk
+     - Antennas are checked after the ECO route, and a violation fails the
+       stage. Timing before and after is in the run record.
+     - ``antenna`` and ``slack`` of run 26
+   * - E12
+     - Tie-off arithmetic (37 inputs, five tie cells of 8), cluster area,
+       and a tie cell left with no load.
+     - confirmed
+     - A tie cell left with no load is allowed by ``structure`` as an
+       unused output. The plan's table gives the area of each row.
+     - ``structure`` and ``lvs`` of run 26
+   * - E13
+     - Scan with the spare flip-flop in use, and its rerouted Q net.
+     - confirmed
+     - The chain is unchanged; the shift simulation runs every chain on
+       the ECO netlist, and shift-mode hold is timed at the fast corner.
+     - ``make scan-shift`` and ``slack`` of run 26
+   * - E14
+     - A change that needs state on ``hclk`` or ``clk_rd``.
+     - clarification
+     - Needs a new base. Plan, section 8.3, and ``doc/eco.rst``,
+       section 5.
+     - none (limit stated)
+   * - E15
+     - The ECO checks: layers compared below Metal1, geometry rather than
+       bytes, LVS and the four-state run on the ECO.
+     - clarification
+     - ``make gds-base-layers`` XORs the geometry of every layer that the
+       kit's layer properties name outside the metal and via layers, and
+       fails on a layer that it can't class. LVS and the four-state run
+       are part of the ECO's sign-off and own checks.
+     - ``make gds-base-layers`` and its bad case, ``lvs`` of run 26

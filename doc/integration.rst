@@ -19,15 +19,12 @@ are reached over AHB-Lite at the north edge, and scan uses the south
 edge. The behaviour at the ports and registers is defined in the
 interface description.
 
-The figures in this document come from run 22
-(``runs/r22_release.rst``), which signs off release 1.3 from an empty
-build, and the read of the views alone in section 2 from run 23
-(``runs/r23_views_read.rst``), which signs off release 1.4 and rebuilt
-run 22's final DEF, netlist, LEF, Liberty and SDC byte-equal (the GDS
-and SPEF differ only in their dates). The views committed under
-``views/`` are equal to both runs'. Sign-off of each gives
-setup +0.119 ns and hold +0.070 ns over both modes and corners, and
-63.41 mW at the typical corner.
+The figures in this document come from run 24
+(``runs/r24_spares.rst``), which builds release 1.5 from an empty build
+with 32 clusters of spare cells. The views committed under ``views/``
+are run 24's. Sign-off of run 24 gives setup +0.109 ns and hold
++0.066 ns over both modes and corners, and 65.67 mW at the typical
+corner.
 
 2 Hand-off views
 ================
@@ -66,33 +63,39 @@ arc. The driving cell is set again before the SDC is written. The SDC
 can be read with the netlist, the SPEF and the kit's Liberty alone.
 ``make views-read`` (``scripts/views_read.tcl``) reads the views so in
 OpenSTA, one session per corner and mode, and fails on a negative slack,
-a slack that is not computed or a file that can't be read; with the
-period of ``clk_smp`` cut to 4 ns in a copy of the ``func`` SDC it fails
-with setup -4.391 ns, as it must (``make views-read-bad``). On the views
-of run 23 (``runs/r23_views_read.rst``) it gave:
+a slack that is not computed or a file that can't be read. With the
+period of ``clk_smp`` cut to 4 ns in a copy of the ``func`` SDC it must
+fail with a negative setup slack (``make views-read-bad``, -4.401 ns in
+run 24). On the views of run 24 the read gave the slacks below.
+Sign-off of the same database gave +3.024 ns for ``func`` setup at the
+fast corner, +27.043 ns for ``shift`` setup and +0.066 ns for ``shift``
+hold at the fast corner, and the same figures elsewhere.
 
 ======= ====== ============ ==========
 Mode    Corner Setup ns     Hold ns
 ======= ====== ============ ==========
-func    slow   +0.119       +0.285
-func    fast   +3.060       +0.089
-shift   slow   +24.728      +0.285
-shift   fast   +27.088      +0.064
+func    slow   +0.109       +0.238
+func    fast   +3.026       +0.066
+shift   slow   +24.590      +0.238
+shift   fast   +27.033      +0.061
 ======= ====== ============ ==========
 
-Every figure but one equals the flow's and sign-off's. Hold in ``shift``
-at the fast corner is +0.064 ns here and +0.070 ns in sign-off, on the
-same path (``rd_data[27]`` to ``scan_out[7]``). The port budgets are
-given against the mean clock arrival through a register at that mean,
-named as the reference pin of ``set_input_delay`` and
-``set_output_delay``. The written SDC names the registers found at the
-slow corner (in ``shift``, ``u_interp_lo.pair_even[70]``), and at the
-fast corner that register's clock arrives 6 ps after the register that
-sign-off finds at the fast corner's mean (``u_interp_hi.pair_even[11]``).
-An integrator who reads the SDC at the fast corner thus sees the port
-budgets up to a few picoseconds tighter or looser than sign-off did;
-the same holds in ``func``, where the worst hold path lies inside the
-block and the figure is unchanged.
+A read of the views differs from these figures only where a port budget
+sets them. The port budgets are given against the mean clock arrival
+through a register at that mean, named as the reference pin of
+``set_input_delay`` and ``set_output_delay``. The written SDC names the
+registers found at the slow corner. At the fast corner the ``shift``
+reference (``u_read_sequencer.next_stamp[30]``) arrives 9 ps after the
+register that sign-off finds at the fast corner's mean
+(``u_bank_array.bank_word[5][56]``). In ``func`` the ``clk_smp``
+reference (``u_capture.pre_left[6]``) arrives 17 ps after sign-off's
+(``u_capture.held_stamp[15]``), and the ``hclk`` and ``clk_rd``
+references lie within 2 ps of sign-off's. An integrator who reads the
+SDC at the fast corner thus sees the port budgets up to 17 ps tighter or
+looser than sign-off did. The output hold of ``rd_data[27]`` to
+``scan_out[7]`` in ``shift``, +0.070 ns in sign-off, is 9 ps tighter
+when read so, which puts it below the worst hold inside the block
+(+0.066 ns).
 
 The LEF and the four Liberty files are also committed under ``views/``,
 each headed by a line that names its generator. Sign-off (check
@@ -100,11 +103,18 @@ each headed by a line that names its generator. Sign-off (check
 built, so a committed view never differs from the layout that it
 describes.
 
+The block carries spare cells for changes made in metal and vias only,
+in 32 clusters placed among the logic (the Implementation Plan,
+section 8). Release 1.6 is such a change on the routed database of
+release 1.5. It moves no cell and changes no clock tree, port or pin.
+The procedure and checks of such a change are given in Alehoof-ACQ
+Metal-Only Changes.
+
 3 Pins
 ======
 
 Signal pins lie on the edges below. Positions are in die coordinates, as
-placed in run 22 (the same as in runs 11, 16, 17 and 19 to 21). The pin placer
+placed in run 24 (the same as in runs 11, 16, 17 and 19 to 23). The pin placer
 keeps each group within its region of the floorplan, so a later run can
 move a pin within that region.
 
@@ -145,15 +155,15 @@ straps are left unconnected.
 
 The statement of work allows 3% of static drop on each rail, and the
 drops of the chip grid and the block grid add. The block's own share,
-measured by sign-off in run 22 at the workload run's power (63.41 mW at
+measured by sign-off in run 24 at the workload run's power (65.67 mW at
 the typical corner), is given below together with what remains for the
 chip up to the block's pins.
 
 ====== ================== ===================== =====================
 Rail   Block drop         Limit                 Left for the chip
 ====== ================== ===================== =====================
-VDD    0.191% (2.29 mV)   3% (36 mV at 1.2 V)   2.81% (33.71 mV)
-VSS    0.205% (2.46 mV)   3% (36 mV at 1.2 V)   2.79% (33.54 mV)
+VDD    0.206% (2.47 mV)   3% (36 mV at 1.2 V)   2.79% (33.53 mV)
+VSS    0.207% (2.49 mV)   3% (36 mV at 1.2 V)   2.79% (33.51 mV)
 ====== ================== ===================== =====================
 
 These drop and power figures are estimates (section 11).
@@ -181,7 +191,7 @@ therefore drive each clock pin of the block earlier than the chip's own
 registers by that arrival, so that the block's registers see the chip's
 edge. The timing models hold the same delays as clock tree paths, and
 chip timing that reads the models accounts for them. The figures of run
-22 are given below: the mean register arrival at each corner from
+24 are given below: the mean register arrival at each corner from
 sign-off (``scan_clk`` in mode ``shift``), the spread of the port
 registers about that mean at the slow corner, and the shortest and
 longest clock path of the slow model (rising edge).
@@ -190,22 +200,22 @@ longest clock path of the slow model (rising edge).
 Clock        Mean,   Mean,   Mean,   Port         Model min / max,
              slow    typ     fast    registers    slow
 ============ ======= ======= ======= ============ ================
-``clk_smp``  2.293   1.476   1.016   within 0.244 1.226 / 2.517
-``hclk``     0.770   0.486   0.318   within 0.006 0.737 / 0.751
-``clk_rd``   0.807   0.507   0.331   within 0.022 0.767 / 0.806
-``scan_clk`` 3.042   1.932   1.303   within 1.062 1.949 / 3.291
+``clk_smp``  2.348   1.510   1.039   within 0.176 1.249 / 2.609
+``hclk``     0.759   0.480   0.315   within 0.005 0.728 / 0.740
+``clk_rd``   0.818   0.513   0.335   within 0.021 0.778 / 0.815
+``scan_clk`` 3.110   1.973   1.329   within 1.095 1.984 / 3.396
 ============ ======= ======= ======= ============ ================
 
 All figures are in ns. The shortest ``clk_smp`` path ends at the SRAM
 clock pins, which are scheduled about 1.0 ns ahead of the registers
 (Alehoof-ACQ Skew Schedule, section 2). The ``clk_smp`` port registers
-furthest from the mean are the ADC input registers of both bands
-(``u_capture.lo_data``, ``hi_data`` and their valid registers), up to
-0.244 ns after it (``lo_data``), so they sample the ADC inputs that much
-after the mean arrival; sign-off meets
-setup and hold at these ports in both corners with the budgets of
-section 6. ``scan_clk`` reaches all three trees through the clock muxes,
-so its arrival spreads more than any functional clock's.
+furthest from the mean are the ADC data registers of both bands
+(``u_capture.lo_data`` and ``hi_data``), up to 0.176 ns after it
+(``hi_data``), so they sample the ADC inputs that much after the mean
+arrival. Sign-off meets setup and hold at these ports in both corners
+with the budgets of section 6. ``scan_clk`` reaches all three trees
+through the clock muxes, so its arrival spreads more than any functional
+clock's.
 
 6 Port budgets
 ==============
@@ -298,23 +308,25 @@ segment that ends without a LAST word, which happens only after a reset.
 internal resets released. ``scan_en`` at 1 then shifts the eight chains,
 and at 0 the block captures on ``scan_clk``. No chain crosses a clock
 domain of mode ``func``, so in ``shift`` every chain runs on the one
-``scan_clk`` tree. The chains of run 22 are listed below.
+``scan_clk`` tree. The chains of run 24 are listed below. The 64 spare
+flip-flops are stitched into chains 0 to 5 by their place.
 
 ========= ============ =================================== ========
 Chain     Clock (func) Ports                               Length
 ========= ============ =================================== ========
-0         ``clk_smp``  ``scan_in[0]``, ``scan_out[0]``     818
-1         ``clk_smp``  ``scan_in[1]``, ``scan_out[1]``     819
-2         ``clk_smp``  ``scan_in[2]``, ``scan_out[2]``     818
-3         ``clk_smp``  ``scan_in[3]``, ``scan_out[3]``     819
-4         ``clk_smp``  ``scan_in[4]``, ``scan_out[4]``     818
-5         ``clk_smp``  ``scan_in[5]``, ``scan_out[5]``     819
+0         ``clk_smp``  ``scan_in[0]``, ``scan_out[0]``     829
+1         ``clk_smp``  ``scan_in[1]``, ``scan_out[1]``     829
+2         ``clk_smp``  ``scan_in[2]``, ``scan_out[2]``     829
+3         ``clk_smp``  ``scan_in[3]``, ``scan_out[3]``     829
+4         ``clk_smp``  ``scan_in[4]``, ``scan_out[4]``     829
+5         ``clk_smp``  ``scan_in[5]``, ``scan_out[5]``     830
 6         ``hclk``     ``scan_in[6]``, ``scan_out[6]``     108
 7         ``clk_rd``   ``scan_in[7]``, ``scan_out[7]``     66
 ========= ============ =================================== ========
 
-The chains hold all 5,085 registers of run 22, and a shift simulation
-through every chain passed on its final netlist (``make scan-shift``).
+The chains hold all 5,149 registers of run 24, the spare flip-flops
+included, and a shift simulation through every chain passed on its final
+netlist (``make scan-shift``).
 The chain lengths follow the register count and are given again by the
 scan report of each run. The SRAM macros are not on the chains, and
 their BIST ports are tied inactive inside the block. In ``func`` the chip
@@ -341,8 +353,8 @@ timing models                    Port arcs and clock tree paths of the routed bl
 SDC                              Port delays name a register clock pin inside the block as
                                  reference pin, so the SDC applies to the netlist and not to the
                                  timing models. The reference registers are those at the mean
-                                 arrival of the slow corner; read at the fast corner, hold in
-                                 ``shift`` is 6 ps below sign-off's (section 2).
+                                 arrival of the slow corner. Read at the fast corner, the port
+                                 budgets move by up to 17 ps (section 2).
 power and IR drop                Typical corner only (1.2 V, 25 C), with activity from a
                                  simulation without cell delays, so glitch power is left out.
                                  The SRAMs enter the drop analysis through their LEF supply pins
@@ -357,10 +369,10 @@ abstract LEF                     No antenna figures. Nets that cross the block's
                                  check passes. The chip should place an ``sg13g2_antennanp``
                                  diode beside each gate that a block output drives and beside
                                  each block input.
-clock figures                    From run 22's database at the slow corner, on the scaled
-                                 nominal extraction. Every SRAM clock pin is within 49 ps of
+clock figures                    From run 24's database at the slow corner, on the scaled
+                                 nominal extraction. Every SRAM clock pin is within 75 ps of
                                  its scheduled offset, and the broadcast registers within
-                                 0.035 ns of the mean register arrival (Alehoof-ACQ Skew
+                                 0.059 ns of the mean register arrival (Alehoof-ACQ Skew
                                  Schedule, section 3). The fast-corner figures are measured
                                  but not judged against the targets.
 ================================ ===============================================================

@@ -209,7 +209,9 @@ While a slot is open, an incomplete pair or an ``adc_sync`` restarts the
 slot and adds 1 to ``STATUS.GAPS`` (Functional Description, section 4.4).
 Capture never applies back-pressure. Beats that arrive while capture is
 disarmed, while every slot is occupied or while ``rst_smp_n`` is asserted
-are dropped without indication, and are not counted as gaps.
+are dropped and are not counted as gaps. The only indication is
+``STATUS.LOST``, which a trigger sets while capture is armed, no slot is
+open and every slot is occupied (section 7.2).
 
 5 Readout stream
 ================
@@ -359,7 +361,9 @@ Bits     Field                   Meaning
 ======== ======================= ==============================================
 [0]      armed                   ``CTRL.ARM``
 [1]      busy                    a slot is open
-[7:2]    zero
+[2]      LOST                    sticky, a trigger found capture armed with
+                                 no slot open and every slot occupied
+[7:3]    zero
 [15:8]   GAPS                    slot restarts caused by gaps and by
                                  ``adc_sync``, saturating at 255, cleared only
                                  by ``rst_smp_n``
@@ -368,6 +372,16 @@ Bits     Field                   Meaning
                                  sequencer has not fetched yet
 [31:30]  zero
 ======== ======================= ==============================================
+
+LOST is set by a trigger on which no segment could open, at the edge
+given in the Functional Description, section 4.2. It then stays 1 until
+``rst_smp_n``, or until a write to ``CTRL`` with bit 0 at 1 while
+``CTRL.ARM`` is 0, which clears LOST at the same ``clk_smp`` edge at which
+``CTRL.ARM`` becomes 1. A write of 0 to ``CTRL``, or of 1 while
+``CTRL.ARM`` is already 1, leaves LOST set, and ``hresetn`` and
+``rst_rd_n`` keep it. A read taken in the cycle after the setting edge
+shows it. LOST was added in release 1.6. In release 1.5 and earlier, bit 2
+reads 0.
 
 In ``POINTERS``, head counts the slots that capture has taken, read the
 descriptors that the sequencer has fetched, and tail the segments whose
@@ -451,7 +465,10 @@ segment closes                  write takes effect in the cycle of the last post
                                 completely or is abandoned.
 ``CTRL.ARM`` set with every     Capture takes a slot in the cycle after the write side
 slot occupied                   has seen a LAST acceptance. Beats until then are
-                                dropped.
+                                dropped, and a trigger until then sets LOST.
+trigger with every slot         LOST is set, because the slot counts as occupied until
+occupied, in the cycle in       tail has stepped. Capture can take the freed slot from
+which a slot is freed           the next cycle.
 ``SLOT_CFG`` or ``POST_CFG``    ERROR unless ``CTRL.ARM`` is 0, no slot is open and head
 write with segments present     equals tail.
 host stops taking words         The FIFO fills and the recombiner waits (section 5.3).

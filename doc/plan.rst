@@ -546,3 +546,250 @@ buffer tree and hold repair covers the scan paths of shift mode too. Its
 budget against each clock then binds only towards that clock's registers.
 Sign-off holds ``scan_en`` by case analysis in each mode.
 
+7 Area by stage
+===============
+
+The standard-cell area grows by 34.5% from synthesis to the final
+database, from 546,481 um2 to 735,231 um2. The table below gives the area
+at the end of each stage of run 23 (commit ``9064650``), summed over the
+cell footprints in the stage's database. Macros are not counted, nor are
+the 105,399 filler cells (1,120,978 um2) that the finish stage adds.
+Figures are rounded to 1 um2.
+
+================= ================ ========= ======== ==============================================
+Stage             Database         Area um2  Change   Cause
+================= ================ ========= ======== ==============================================
+synthesis         ``2_floorplan``  546,481            31,513 logic cells, 5,085 of them registers,
+                                                      and 5,391 tie cells. The 7,993 buffers that
+                                                      ABC inserts (77,573 um2) are removed at the
+                                                      floorplan.
+scan              ``2_scan``       620,233   +73,752  5,085 registers become scan flip-flops
+                                                      (``sg13g2_sdfrbpq_1``, +73,810), and the 8
+                                                      tie cells on ``scan_out`` go (-58).
+power grid        ``3_pdn``        620,233   0
+placement         ``4_place``      655,906   +35,673  4,771 repair buffers (+39,518), 208 port
+                                                      buffers (+3,019), 256 channel write data
+                                                      buffers (+2,322) and resizing (+1,294).
+                                                      1,444 tie cells merge into shared ties in
+                                                      the channels (-10,480).
+clock tree        ``5_1_cts_tree`` 710,621   +54,715  ``clk_smp`` register tree with its trunk,
+                                                      macro taps and dummy loads, 935 cells
+                                                      (+35,863). Gate lines and gated branches,
+                                                      368 cells (+16,170). ``hclk`` and
+                                                      ``clk_rd`` trees, 38 cells (+1,637). Write
+                                                      data taps, 24 cells (+1,045).
+clock tree repair ``5_cts``        713,222   +2,601   123 delay cells ahead of the clock gates
+                                                      and 2 larger clock buffers (+1,187), 48
+                                                      repair buffers (+949), 23 hold cells
+                                                      (+376) and resizing (+91).
+global routing    ``6_groute``     727,538   +14,316  799 hold cells (+13,047) and 233 antenna
+                                                      diodes (+1,268).
+detailed routing  ``7_route``      727,745   +207     38 antenna diodes.
+eco, ``func``     ``7_eco_func``   728,409   +664     31 repair buffers (+330), 19 antenna diodes
+                                                      (+103), resizing (+91), clock gate trims
+                                                      (+74) and 4 hold cells (+65).
+eco, ``shift``    ``7_eco``        735,231   +6,822   415 hold cells (+6,784) and 7 antenna
+                                                      diodes (+38).
+finish            ``8_final``      735,231   0        Filler cells only.
+================= ================ ========= ======== ==============================================
+
+Over all stages the growth of 188,750 um2 falls on the causes below. The
+clock report counts the hold cells together with the delay cells of the
+gate lines and their trims, 1,279 cells and 20,827 um2 (2.83%).
+
+============================================= ========
+Cause                                         um2
+============================================= ========
+scan flip-flops                               +73,810
+clock tree, gate lines and their delay cells  +55,976
+repair buffers                                +40,797
+hold cells                                    +20,272
+port buffers                                  +3,019
+channel write data buffers                    +2,322
+antenna diodes                                +1,617
+resizing                                      +1,475
+tie cells shared in the channels              -10,538
+============================================= ========
+
+The two largest steps are the scan flip-flop, 14.5 um2 larger than the
+plain one, and the clock tree, whose buffers are nearly all
+``sg13g2_buf_16`` (45.4 um2 each).
+
+8 Spare cells
+=============
+
+8.1 Cluster contents
+--------------------
+
+From release 1.5 the block carries spare cells, so that a functional
+change can be made on the masks already made by changing metal and vias
+only. The spares stand in clusters, each of the cells below. The area is
+that of all cells of a row. Every data
+input and every spare D is tied low by a tie cell of its own cluster, with
+at most 8 loads a tie cell, as the kit's fanout limit allows.
+
+===================== ===== ========== ============================================
+Cell                  Count Area um2   Use
+===================== ===== ========== ============================================
+``sg13g2_sdfrbpq_1``  2     127.0      state, scan type with reset
+``sg13g2_nand2_1``    3     21.8
+``sg13g2_nor2_1``     3     21.8
+``sg13g2_inv_1``      4     21.8
+``sg13g2_a21oi_1``    2     18.1
+``sg13g2_o21ai_1``    2     18.1
+``sg13g2_mux2_1``     1     18.1
+``sg13g2_xor2_1``     1     14.5
+``sg13g2_buf_1``      1     7.3        short wire, delay
+``sg13g2_buf_4``      1     14.5       long wire, repair
+``sg13g2_tielo``      5     36.3       ties of the 37 inputs
+===================== ===== ========== ============================================
+
+A cluster holds 25 cells and 319 um2. The recipe stands in
+``flow/spare_recipe.tcl``, which the insertion and the spare report both
+read.
+
+8.2 Count and placement
+-----------------------
+
+The block carries 32 clusters, 800 cells and 10,219 um2, about 1.4% of
+the standard-cell area. That is enough for two or three changes of the
+size of ``STATUS.LOST`` (section 9.3) in any one region.
+
+The clusters are placed by ``flow/spares.tcl`` in the placement stage,
+after global placement and ahead of scan stitching. The script takes
+every placed logic cell, seeds 32 centres by farthest-point selection so
+that the outlying logic (bank channels, spine, pin rows) gets a centre,
+and then moves each centre to the mean of its cells for six rounds. A
+centre that keeps fewer than 50 cells is moved to the far edge of the
+largest cluster. Each cluster is dropped at the logic cell nearest its
+centre, and detailed placement spreads it round that spot. The clusters
+therefore follow the density of the logic: most fall in the south band
+(capture, recombiner, output) and the east control column, and some in
+the spine and the bank channels.
+
+``make spare-report`` lists each cluster on a database with its region,
+place, spread and the spares in use, and gives the distance from every
+logic cell to the nearest cluster. On the final database of run 24 the
+median distance is 95 um, 99% of the cells lie within 196 um and the
+farthest 439 um away. Legalisation spreads a cluster that falls in a
+bank channel along the channel's narrow strip: cluster 9 of run 24
+spans 500 um of the west channel, so a change there uses spares some
+way apart.
+
+8.3 Clock, reset and scan
+-------------------------
+
+A spare flip-flop is connected in the base as the register of a change
+would be, so that a change moves no clock, reset or scan wire:
+
+* its clock pin is on the ungated ``clk_smp`` net behind the clock mux,
+  so the tree stage gives it a leaf of the register tree like any other
+  register of the domain;
+* its ``RESET_B`` is on the ``clk_smp`` reset of the control registers;
+* its D is tied low, and scan stitching takes it into one of the
+  ``clk_smp`` chains by its place, with ``SCD`` and ``SCE`` like every
+  other scan flip-flop.
+
+In the base a spare flip-flop therefore captures 0 in every functional
+cycle and shifts in its chain. A change that uses it connects D and its
+Q, and the chain is unchanged. There is no spare register on ``hclk`` or
+``clk_rd``, and a spare pair can't stand in for a synchroniser that the
+crossing check would accept, so a change that needs state in those
+domains needs a new base.
+
+8.4 Keeping the spares
+----------------------
+
+The spare gates, their tie cells and the tie nets are marked dont_touch
+as they are created, so that repair, the tree stage and the eco stage
+neither remove, resize nor buffer them. The supplies are connected before
+that, since ``global_connect`` skips dont_touch cells. The spare
+flip-flops stay free, because the tree builder stops on a dont_touch
+register. Their only timed path is the scan shift from Q to the next
+SCD, which hold repair may buffer like any other link. The spare report
+fails if a cluster has lost a cell or holds another master, or if a
+spare flip-flop has left its chain.
+
+9 Metal-only changes
+====================
+
+9.1 Procedure
+-------------
+
+A change is made in metal and vias on the routed database of the base.
+Its RTL and bench changes stand as patches in ``eco/NAME/``, which make
+applies to a copy of the sources in the ECO build folder, while
+``rtl/``, ``tb/`` and the flow stay as the base's, so that make still
+rebuilds the base's database. The ECO script, ``eco/NAME/eco.tcl``,
+works on the base's ``8_final.odb``:
+
+1. Find the nets that the change joins by the names of registers, and
+   check the masters of the gates that it rewires.
+2. Take the free cluster that holds every kind of cell needed and whose
+   first free flip-flop lies nearest the mean place of the pins on the
+   joined nets.
+3. Disconnect the spares from their tie nets and connect them.
+4. Destroy the wires of every net whose pins changed, route them again
+   with an incremental global route and a detailed route, and check
+   antennas.
+
+No cell is added, moved or resized, so every layer below Metal1 stays as
+it was. Timing and electrical repair, where needed, use spare buffers and
+wiring only. Antenna diodes can't be added: a net that breaks the
+antenna rule must be routed on a higher layer or split by a spare buffer.
+
+9.2 Checks
+----------
+
+The ECO has its own sign-off configuration with the same limits. Its
+``rtl`` check compares the patched RTL with the ECO netlist, and
+``equiv`` the netlist with the patched RTL synthesised again. Its
+``[frozen]`` table holds the base's placement, base layers, clock tree,
+pins and outline. ``make gds-base-layers`` compares the base GDS with the
+ECO GDS layer by layer and fails on any difference below Metal1. The
+project's own scripts run on the ECO database as on the base.
+
+9.3 STATUS.LOST
+---------------
+
+The first change adds the sticky flag ``STATUS.LOST`` (the Interface
+Specification, section 7.2). In the RTL it is a register in the control
+registers, on ``clk_smp`` and its reset, set by
+
+    trigger & CTRL.ARM & !open & !slot_avail
+
+and cleared by a write that sets ``CTRL.ARM`` from 0 to 1. ``trigger``
+is ``adc_trigger`` at the port register, one for both bands. The base
+has no net for ``slot_avail``. The open flag (``capture_busy``) is set by
+``CTRL.ARM & !open & slot_avail`` and cleared only while it is 1, so with
+no slot open its next state equals ``CTRL.ARM & slot_avail`` and its D
+net serves. The clearing write is the next state of ``CTRL.ARM`` at 1
+while its present state is 0. Since the flag can only be set with
+``CTRL.ARM`` at 1 and only cleared with it at 0, the next state reduces to
+
+    CTRL.ARM ? lost | (trigger & !open & !open_next)
+             : lost & !arm_next
+
+The read data register is on ``clk_smp``. The flag reads through the
+first input of the o21ai that qualifies bit 2 of the read data, ORed
+with ``lost`` and the ``STATUS`` address decode, which is found where it
+meets ``capture_busy`` in bit 1's read mux. In the base bit 2 of
+``STATUS`` is 0, so the OR adds the flag to ``STATUS`` reads alone. That
+the decode net is the full decode, and the whole patch, are proved by the
+ECO's ``rtl`` and ``equiv`` checks, and the bench reads every register
+on the ECO netlist (``gatesim``). The change uses these spares of one
+cluster.
+
+============== ===================================== =======================
+Spare          Function                              Drives
+============== ===================================== =======================
+sdfrbpq_1      the flag                              Q: ``lost``
+inv_1          ``!lost``
+nor2_1         ``!open & !open_next``
+nand2_1        ``!(trigger & !open & !open_next)``
+nand2_1        ``lost | set``, with ``CTRL.ARM`` at 1 mux A1
+nor2_1         ``lost & !arm_next``, at 0            mux A0
+mux2_1         next state, selected by ``CTRL.ARM``  flag D
+a21oi_1        ``!(lost & hit_status | bit 2)``
+inv_1          bit 2 of the read data                o21ai A1
+============== ===================================== =======================

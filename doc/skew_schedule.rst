@@ -82,33 +82,34 @@ Every arrival below is the rising ``clk_smp`` edge, taken as the mean
 of the early and late arrival under the 5% derates. An offset counts
 from the mean arrival of all ``clk_smp`` registers at the same corner,
 macros excluded. The targets hold at the slow corner. The measured
-figures come from ``make clock-report`` on the final database of run 22
+figures come from ``make clock-report`` on the final database of run 24
 with its extracted SPEF of each corner, where the mean register arrival
-is 2.293 ns (slow) and 1.016 ns (fast) and the bank clock pins arrive at
-1.303 to 1.341 ns (slow) and 0.584 to 0.607 ns (fast). The schedule
+is 2.348 ns (slow) and 1.039 ns (fast) and the bank clock pins arrive at
+1.279 to 1.421 ns (slow) and 0.563 to 0.625 ns (fast). The schedule
 holds the following offsets.
 
 ======================== ===== ========================================= =============== =================== ===================
 Sinks                    Count Paths served                              Target          Measured, slow      Measured, fast
 ======================== ===== ========================================= =============== =================== ===================
-bank macro clock pins    8     bank read into the read data registers,   -1.0 +- 0.15 ns -0.990 to -0.951 ns -0.433 to -0.410 ns
+bank macro clock pins    8     bank read into the read data registers,   -1.0 +- 0.15 ns -1.069 to -0.927 ns -0.475 to -0.414 ns
                                broadcast registers into bank inputs
                                (hold)
-descriptor clock pin     1     descriptor write data and address (hold), -1.0 +- 0.15 ns -1.042 ns            -0.467 ns
+descriptor clock pin     1     descriptor write data and address (hold), -1.0 +- 0.15 ns -1.075 ns            -0.477 ns
                                descriptor read
-write broadcast          98    broadcast registers into bank inputs,     0 +- 0.1 ns     -0.035 to +0.022 ns -0.026 to +0.032 ns
+write broadcast          98    broadcast registers into bank inputs,     0 +- 0.1 ns     -0.032 to +0.059 ns -0.031 to +0.024 ns
 registers                      kept at the mean so that the macro
                                offset alone sets input hold
 ======================== ===== ========================================= =============== =================== ===================
 
-Every SRAM clock pin is within 49 ps of its offset at the slow corner.
-The fast-corner offsets are about 0.43 ns, since the whole tree is
-faster there, and are reported but not judged. The write broadcast
-registers stand within 35 ps of the mean at the slow corner; the
-furthest is a row register, ``u_bank_array.write_row[1]``. The 64 write
-data registers on their own taps stand at -0.016 ns (tap 0) and
--0.020 ns (tap 1) from the mean after the eco stage's trim, where they
-stood up to 0.148 ns after it on the register tree in run 17.
+Every SRAM clock pin is within 75 ps of its offset at the slow corner.
+The fast-corner offsets are about 0.41 to 0.48 ns, since the whole tree
+is faster there, and are reported but not judged. The write broadcast
+registers stand within 59 ps of the mean at the slow corner. The
+furthest is the write enable register
+``u_bank_array.g_bank[0].u_sram.write_en``. The 64 write data registers
+on their own taps stand at -0.015 ns (tap 0) and +0.013 ns (tap 1) from
+the mean after the eco stage's trim, where they stood up to 0.148 ns
+after it on the register tree in run 17.
 
 The write broadcast registers are found by structure, as the registers
 in the fan-in of the banks' address, data and enable pins. No other
@@ -119,30 +120,30 @@ mean of each corner.
 ================================= ===== ==================== ====================
 Loop                              Count Slow                 Fast
 ================================= ===== ==================== ====================
-bank arbiter grant state          17    -0.032 to +0.022 ns  -0.021 to +0.032 ns
-NCO phase accumulator             32    -0.079 to +0.029 ns  -0.047 to +0.042 ns
+bank arbiter grant state          17    -0.004 to +0.059 ns  -0.028 to +0.022 ns
+NCO phase accumulator             32    -0.060 to +0.040 ns  -0.043 to +0.047 ns
 ================================= ===== ==================== ====================
 
 3 Insertion delay and spread
 ============================
 
-The limits on the tree as a whole are given below (run 22, final
+The limits on the tree as a whole are given below (run 24, final
 database, slow corner).
 
 =============================================== ============ ============
 Figure                                          Limit        Measured
 =============================================== ============ ============
-insertion delay, every ``clk_smp`` sink         2.7 ns       2.539 ns
-registers without an offset, latest - earliest  0.6 ns       0.466 ns
-mean register arrival                           none         2.293 ns
+insertion delay, every ``clk_smp`` sink         2.7 ns       2.632 ns
+registers without an offset, latest - earliest  0.6 ns       0.467 ns
+mean register arrival                           none         2.348 ns
 =============================================== ============ ============
 
 The plan put the mean register arrival at 2.2 ns. The routed mean lies
-93 ps above it and leaves 161 ps of the insertion budget (run 17:
-25 ps), since the write data registers no longer hang on the register
-tree's longest branches. The latest register is
-``u_capture.hi_even[2]``, a capture register of the high band behind no
-gate. At the fast corner the mean is 1.016 ns and the spread 0.210 ns.
+148 ps above it and leaves 68 ps of the insertion budget. In run 17,
+while the write data registers still hung on the register tree's
+longest branches, 25 ps were left. The latest register is
+``u_bank_array.bank_word[3][7]``, a bank read data register. At the
+fast corner the mean is 1.039 ns and the spread 0.222 ns.
 
 Two more steps keep the spread inside its limit. After the tree, a write
 broadcast register more than 0.06 ns from the mean, or any register more
@@ -157,18 +158,19 @@ nearer the mean, where one has room.
 4 Paths at the macros
 =====================
 
-The worst paths that the macro offset serves are the following, after
-the tree and repair (run 5, placement parasitics).
+The worst paths that the macro offset serves are the following, from
+sign-off of run 24's final database with the extracted parasitics of
+each corner.
 
 ==================================== ====== =========== ==================================
 Check                                Corner Slack       Worst path
 ==================================== ====== =========== ==================================
-bank read, setup                     slow   +1.279 ns   ``g_bank[2]`` ``A_DOUT`` into
+bank read, setup                     slow   +1.950 ns   ``g_bank[0]`` ``A_DOUT`` into
                                                         ``bank_word``
-bank inputs, setup                   slow   +4.400 ns   ``read_row`` into ``A_ADDR``
-bank inputs, hold                    slow   +0.654 ns   ``write_data`` into ``A_DIN``
-bank inputs, hold                    fast   +0.329 ns   ``write_data`` into ``A_DIN``
-descriptor inputs, hold              fast   +0.106 ns   ``mem_wdata`` into ``A_DIN``
+bank inputs, setup                   slow   +4.133 ns   ``write_row`` into ``A_ADDR``
+bank inputs, hold                    slow   +0.745 ns   ``write_data`` into ``A_DIN``
+bank inputs, hold                    fast   +0.281 ns   ``write_data`` into ``A_DIN``
+descriptor inputs, hold              fast   +0.111 ns   ``mem_wdata`` into ``A_DIN``
 ==================================== ====== =========== ==================================
 
 5 Hold buffers and delay cells
@@ -179,16 +181,16 @@ tree and in the ``func`` pass of the eco stage, with 0.1 ns in its
 ``shift`` pass, and with 0.03 ns after global routing. Its buffers are
 named ``hold*``, and every ``sg13g2_dly*`` cell counts as well, those
 ahead of the macro taps and clock gates included. The share is taken over
-the standard-cell area without fill and decap cells (run 22, final
+the standard-cell area without fill and decap cells (run 24, final
 database).
 
 ==================================== ============
 Figure                               Measured
 ==================================== ============
-hold buffers and delay cells         1,279
-their area                           20,827 um2
-standard-cell area                   735,231 um2
-share (limit under 8%)               2.83%
+hold buffers and delay cells         1,361
+their area                           22,181 um2
+standard-cell area                   751,120 um2
+share (limit under 8%)               2.95%
 ==================================== ============
 
 6 Measurement
@@ -203,6 +205,6 @@ shift mode gives the ``scan_clk`` spread below each clock mux.
 broadcast register's clock net and must see the report fail.
 
 The figures of sections 2, 3 and 5 come from the final database of
-run 22 (``8_final.odb``) with the SPEF of both corners that the views
-stage extracts, those of section 4 from the tree stage of run 5. The SRAM
-timing views are the kit's Liberty models.
+run 24 (``8_final.odb``) with the SPEF of both corners that the views
+stage extracts, and those of section 4 from sign-off of the same
+database. The SRAM timing views are the kit's Liberty models.

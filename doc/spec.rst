@@ -144,8 +144,9 @@ first of the P post-trigger pairs. When the P-th post-trigger pair is
 written, the segment closes, its descriptor is written into the descriptor
 SRAM at index s, and capture takes the next free slot in the following
 cycle, so the first complete pair after the close is pair 0 of that slot.
-Triggers that are not accepted are ignored. A trigger on a beat that is
-part of a gap is ignored. When both beats of the trigger's pair carry the
+Triggers that are not accepted are ignored, and so is a trigger on a beat
+that is part of a gap, except that a trigger for which no slot is left
+sets a flag (below). When both beats of the trigger's pair carry the
 trigger, T is the even beat's timestamp.
 
 The segment's oldest pair is the pair written after the last post-trigger
@@ -158,6 +159,21 @@ returned free. Closed segments stay. A high-band word still pending at that
 moment may be written into the freed slot, which holds no segment.
 Clearing ``CTRL.ARM`` in the cycle in which a segment closes has either
 outcome.
+
+A trigger that finds capture armed but no slot to open on is lost. It sets
+the sticky flag ``STATUS.LOST``, whose clearing and readback are given in
+the interface description, section 7.2. The condition is taken at the port
+registers. When, in a ``clk_smp`` cycle, the registered ``adc_trigger`` is
+1, ``CTRL.ARM`` is 1, no slot is open and head - tail equals N (section
+5), LOST becomes 1 at the next ``clk_smp`` edge. The band valids play no
+part, so a trigger on a beat that is part of a gap also sets it.
+``CTRL.ARM`` is the register's value in that cycle, and it changes only by
+a write to ``CTRL``, so a trigger in the cycle of the write that sets it
+finds it at 0 and sets nothing. A trigger while a slot is open never sets
+LOST, also in the cycle in which a segment closes. A slot is freed in the
+cycle in which the host's acceptance of its LAST word reaches ``clk_smp``
+and tail steps. In that cycle head - tail still equals N, so a trigger
+then sets LOST, and the freed slot can be taken from the next cycle.
 
 4.3 Descriptor
 --------------
