@@ -75,8 +75,19 @@ Sign-off
 committed Liberty views were release 1.4's, and the new placement moves
 the ports' timing (``adc_hi_valid`` setup 0.455 ns against 0.651 ns at
 the fast corner). The LEF is unchanged. Commit ``037b7b6`` takes the
-run's views and recorded figures, and ``signoff run --release`` on the
-same build at that commit is recorded below.
+run's views and recorded figures, and differs from ``2a7c85a`` in no
+file that the build reads. ``signoff run signoff/alehoof_acq.toml
+--release`` on the same build at that commit gave::
+
+    PASS  rebuilt      5 of 5 items passed
+    PASS  drc          3 of 3 items passed, 642 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS alehoof_acq: 30 passed; not applicable: lock, frozen, levels, faults
+
+The block carries no metal fill, so the density rules are left to the
+chip's fill (the integration notes, section 11).
 
 Every own script passed on the final database except one.
 ``make spare-report-bad`` did not run: the database refused to destroy
