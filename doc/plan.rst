@@ -780,16 +780,16 @@ ECO's ``rtl`` and ``equiv`` checks, and the bench reads every register
 on the ECO netlist (``gatesim``). The change uses these spares of one
 cluster.
 
-============== ===================================== =======================
-Spare          Function                              Drives
-============== ===================================== =======================
-sdfrbpq_1      the flag                              Q: ``lost``
+============== ========================================== ===============
+Spare          Function                                   Drives
+============== ========================================== ===============
+sdfrbpq_1      the flag                                   Q: ``lost``
 inv_1          ``!lost``
 nor2_1         ``!open & !open_next``
 nand2_1        ``!(trigger & !open & !open_next)``
-nand2_1        ``lost | set``, with ``CTRL.ARM`` at 1 mux A1
-nor2_1         ``lost & !arm_next``, at 0            mux A0
-mux2_1         next state, selected by ``CTRL.ARM``  flag D
+nand2_1        ``lost | set``, with ``CTRL.ARM`` at 1      mux A1
+nor2_1         ``lost & !arm_next``, with it at 0          mux A0
+mux2_1         next state, selected by ``CTRL.ARM``       flag D
 a21oi_1        ``!(lost & hit_status | bit 2)``
-inv_1          bit 2 of the read data                o21ai A1
-============== ===================================== =======================
+inv_1          bit 2 of the read data                     o21ai A1
+============== ========================================== ===============
