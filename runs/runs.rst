@@ -10,7 +10,9 @@ Each row is one run of the flow on the full design. Slack is setup at the
 slow corner in ``func``, and hold the worst of both corners (of both
 modes for sign-off runs). Runs before
 the clock tree use ideal clocks, so their hold figures are not meaningful.
-Area is standard-cell area without fill.
+Area is standard-cell area without fill. An ECO run makes a change in
+metal only on the routed database of a base run and signs off the
+result; run 26 rebuilt its base from an empty build first.
 
 === ========== =========== ======= ======= ======== ======== ===== =========== ==================
 ID  Date       Stage       WNS ns  TNS ns  Hold ns  Overflow DRC   Area um2    Record
@@ -38,4 +40,7 @@ ID  Date       Stage       WNS ns  TNS ns  Hold ns  Overflow DRC   Area um2    R
 21  2026-12-25 sign-off    +0.119  0.000   +0.070   0        0     735231      r21_sram_margin.rst
 22  2026-12-25 sign-off    +0.119  0.000   +0.070   0        0     735231      r22_release.rst
 23  2026-12-25 sign-off    +0.119  0.000   +0.070   0        0     735231      r23_views_read.rst
+24  2026-12-25 sign-off    +0.109  0.000   +0.066   0        0     751120      r24_spares.rst
+25  2026-12-25 ECO         +0.109  0.000   +0.066   0        0     751120      r25_eco_lost.rst
+26  2026-12-25 ECO         +0.109  0.000   +0.066   0        0     751120      r26_release.rst
 === ========== =========== ======= ======= ======== ======== ===== =========== ==================
