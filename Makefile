@@ -12,9 +12,9 @@ LOGS        := $(OUT)/logs
 REPORTS     := $(OUT)/reports
 VIEWS       := $(OUT)/views
 
-# The base's build, and the metal-only ECO's (section 6 below)
+# The base's build, and a metal-only ECO's (section 6 below)
 BASE_OUT    := build/$(DESIGN)
-ECO_NAME    := lost
+ECO_NAME    ?=
 ECO_OUT     := build/$(DESIGN)_eco
 ECO_SRC     := $(ECO_OUT)/src
 
@@ -520,10 +520,9 @@ early: $(OUT)/4_place.odb
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-base eco-src eco-build eco-signoff own-checks
+.PHONY: signoff eco-src eco-build eco-signoff eco-signoff-all own-checks
 
-# The base alone, as release 1.5 was signed off
-signoff-base: $(OUT)/8_final.gds views
+signoff: $(OUT)/8_final.gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -537,8 +536,10 @@ signoff-base: $(OUT)/8_final.gds views
 # a make of its own, whose OUT is the ECO folder and whose sources are a
 # copy of rtl/, tb/, model/ and design.json with the ECO's patches
 # applied. rtl/, tb/ and the flow stay as the base's, so that the base is
-# rebuilt exactly. make signoff builds the base to GDS, then the ECO, and
-# signs off the ECO.
+# rebuilt exactly. make eco-signoff-all ECO_NAME=NAME builds the base to
+# GDS, then the ECO, and signs off the ECO with signoff/$(DESIGN)_eco.toml.
+# The patches of an ECO apply only to the sources of the release that it
+# changes.
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
 ECO_MAKE     = $(MAKE) OUT=$(ECO_OUT) ECO=$(ECO_NAME) DESIGN_JSON=$(ECO_SRC)/design.json \
     RTL_DIR=$(ECO_SRC)/rtl PLACED_DB=$(BASE_OUT)/4_place.odb
@@ -548,6 +549,7 @@ eco-src: $(ECO_SRC)/design.json
 # Paths in the copy's design.json are made relative to the project root,
 # where the sign-off command and the scripts run.
 $(ECO_SRC)/design.json: design.json $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.svh model/*.py)
+	@test -n "$(ECO_NAME)" || { echo "eco-src: ECO_NAME names no ECO"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model design.json $(ECO_SRC)/
@@ -557,7 +559,7 @@ $(ECO_SRC)/design.json: design.json $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv t
 	sed -i -E -e 's#"(rtl|tb|model)/#"$(ECO_SRC)/\1/#g' -e 's#"tb"#"$(ECO_SRC)/tb"#g' $@
 
 ifeq ($(ECO),)
-signoff: $(OUT)/8_final.gds $(ECO_SRC)/design.json
+eco-signoff-all: $(OUT)/8_final.gds $(ECO_SRC)/design.json
 	$(ECO_MAKE) eco-signoff
 
 eco-build: $(OUT)/8_final.gds $(ECO_SRC)/design.json

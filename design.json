@@ -39,7 +39,6 @@
     "timescale": "1ns/1ps",
     "seconds": 20,
     "plusargs": [
-      "+test=smoke",
       "+test=workload",
       "+test=idle",
       "+test=boundaries",
@@ -50,7 +49,8 @@
       "+test=ready",
       "+test=reset_alone",
       "+test=reset_sweep",
-      "+test=handover"
+      "+test=handover",
+      "+test=lost"
     ]
   },
   "spec": "doc/spec.rst",

@@ -113,11 +113,13 @@ class Segment:
 # ------------------------------------------------------------
 
 def capture(settings, records):
-    """Returns the closed segments in closing order and the gap count."""
+    """Returns the closed segments in closing order, the gap count and
+    STATUS.LOST."""
     slot_pairs = settings.pairs
     post = settings.post
     segments = []
     gaps = 0
+    lost = 0
 
     slot = 0
     slot_open = True
@@ -138,6 +140,10 @@ def capture(settings, records):
         gaps = min(gaps + 1, 255)
 
     for record in records:
+        # No slot is open and none is free, whatever the valids
+        if record.trigger and not slot_open and len(segments) >= settings.slots:
+            lost = 1
+
         # A resync restarts an open slot like a gap, because the stored
         # beats must be consecutive in timestamp.
         if record.sync:
@@ -207,7 +213,7 @@ def capture(settings, records):
         trigger_count = None
         history.clear()
 
-    return segments, gaps
+    return segments, gaps, lost
 
 
 # ------------------------------------------------------------
@@ -279,11 +285,12 @@ def segment_words(settings, segment):
 
 
 def run(settings, records):
-    """Returns the readout words, the segments and the gap count."""
+    """Returns the readout words, the segments, the gap count and
+    STATUS.LOST."""
     settings.check()
-    segments, gaps = capture(settings, records)
+    segments, gaps, lost = capture(settings, records)
     words = [word for segment in segments for word in segment_words(settings, segment)]
-    return words, segments, gaps
+    return words, segments, gaps, lost
 
 
 def register_writes(settings):
@@ -370,7 +377,7 @@ def main():
 
     settings, records = read_case(arguments.case)
     try:
-        words, segments, gaps = run(settings, records)
+        words, segments, gaps, lost = run(settings, records)
     except ValueError as error:
         raise SystemExit(f"{arguments.case}: {error}")
 
@@ -380,6 +387,7 @@ def main():
         for segment in segments:
             print(f"# descriptor {segment.slot:2d} {segment.descriptor:016x}")
         print(f"# gaps {gaps}")
+        print(f"# lost {lost}")
     for word in words:
         print(f"{word:08x}")
 

@@ -70,7 +70,7 @@ class ModelTest(unittest.TestCase):
 
         # Value 64 at sample 0 of timestamp 7, input sample 28 of the segment
         records[7] = Record(1, 0x40, 1, 0)
-        words, segments, gaps = model.run(settings(coef_lo=coefs), single_segment(records))
+        words, segments, gaps, _ = model.run(settings(coef_lo=coefs), single_segment(records))
 
         # The sync in record 0 restarts the open slot, which counts as a gap
         self.assertEqual(gaps, 1)
@@ -91,7 +91,7 @@ class ModelTest(unittest.TestCase):
         coefs = [10 * (i + 1) for i in range(24)]
         records = beats(16)
         records[7] = Record(1, 0x40, 1, 0)
-        words, _, _ = model.run(settings(taps=12, coef_lo=coefs), single_segment(records))
+        words, _, _, _ = model.run(settings(taps=12, coef_lo=coefs), single_segment(records))
 
         # Two warm-up words: output 2 * (28 - 16) = 24 carries h[0]
         self.assertEqual(len(words), 2 + 48)
@@ -103,7 +103,7 @@ class ModelTest(unittest.TestCase):
         coefs = [16, 15, -16, -17] + [0] * 12
         records = beats(16)
         records[7] = Record(1, 0x01, 1, 0)
-        words, _, _ = model.run(settings(coef_lo=coefs), single_segment(records))
+        words, _, _, _ = model.run(settings(coef_lo=coefs), single_segment(records))
 
         # (16 + 16) >> 5 = 1, (15 + 16) >> 5 = 0, (-16 + 16) >> 5 = 0, (-17 + 16) >> 5 = -1
         self.assertEqual(outputs_of(words[2:])[40:44], [1, 0, 0, -1])
@@ -112,14 +112,14 @@ class ModelTest(unittest.TestCase):
         coefs = [511] * 16
         for value, word in ((127, 0x807FF7FF), (-128, 0x80800800)):
             records = single_segment(beats(16, lo=dc(value)))
-            words, _, _ = model.run(settings(coef_lo=coefs), records)
+            words, _, _, _ = model.run(settings(coef_lo=coefs), records)
             self.assertEqual(set(words[2:-1]), {word})
 
     def test_dc_nco_zero(self):
         # y_hi = 20000 and -10000, C[0] = 511: m = 19960 and -9981, out = 624 and -312
         coefs = [200, -100] + [0] * 14
         records = single_segment(beats(16, hi=dc(100)))
-        words, _, _ = model.run(settings(coef_hi=coefs, lo_freq=0), records)
+        words, _, _, _ = model.run(settings(coef_hi=coefs, lo_freq=0), records)
         self.assertEqual(set(words[2:-1]), {0x80EC8270})
         self.assertEqual(words[-1], 0xC0EC8270)
 
@@ -128,7 +128,7 @@ class ModelTest(unittest.TestCase):
         # odd ones, so m = 9980 and out = 312 on odd outputs
         coefs = [200, -100] + [0] * 14
         records = single_segment(beats(16, hi=dc(100)))
-        words, _, _ = model.run(settings(coef_hi=coefs, lo_freq=1 << 31), records)
+        words, _, _, _ = model.run(settings(coef_hi=coefs, lo_freq=1 << 31), records)
         self.assertEqual(set(words[2:-1]), {0x80138270})
 
     def test_cosine_table(self):
@@ -152,7 +152,7 @@ class ModelTest(unittest.TestCase):
         records[9].trigger = 1
         records[10].trigger = 1
         records[26].trigger = 1
-        words, segments, gaps = model.run(base, records)
+        words, segments, gaps, _ = model.run(base, records)
 
         self.assertEqual(gaps, 1)
         self.assertEqual(len(segments), 2)
@@ -183,7 +183,7 @@ class ModelTest(unittest.TestCase):
         records[14].trigger = 1
         records[20].trigger = 1
         records[22].trigger = 1
-        words, segments, gaps = model.run(settings(), records)
+        words, segments, gaps, _ = model.run(settings(), records)
 
         # The gap at timestamp 12 restarts the fill, so pair 14 is pair 1
         # and pair 20 pair 4, both too early, and pair 22 (the fifth) triggers.
@@ -197,7 +197,7 @@ class ModelTest(unittest.TestCase):
         records = single_segment(beats(40))
         records[5].sync = 1
         records[13].trigger = 1
-        _, segments, gaps = model.run(settings(), records)
+        _, segments, gaps, _ = model.run(settings(), records)
 
         # The sync at record 5 restarts the fill, so record 13 is timestamp 8
         self.assertEqual(gaps, 2)
@@ -208,7 +208,7 @@ class ModelTest(unittest.TestCase):
         records[0].sync = 1
         records[12].trigger = 1
         records[40].trigger = 1
-        words, segments, _ = model.run(settings(post=2), records)
+        words, segments, _, _ = model.run(settings(post=2), records)
 
         # S - P = 6: pair 6 triggers (t = 6), start pair (6 + 2) mod 8 = 0;
         # slot 1 opens at pair 8, trigger at pair 20 is its 13th pair (t = 4)
@@ -222,7 +222,7 @@ class ModelTest(unittest.TestCase):
         # With one pair skipped after the close, slot 1 opens at pair 9, so
         # pair 20 is its 12th (t = 3) and the start moves to pair 5
         with patched("PAIRS_SKIPPED_AFTER_CLOSE", 1):
-            skipped_words, skipped, _ = model.run(settings(post=2), records)
+            skipped_words, skipped, _, _ = model.run(settings(post=2), records)
         self.assertEqual(skipped[1].start, 16 + 2 * 5)
         self.assertEqual(skipped[1].first, 40 - 12)
         self.assertEqual(skipped_words, words)
@@ -232,11 +232,42 @@ class ModelTest(unittest.TestCase):
         records[0].sync = 1
         for stamp in range(2100, len(records), 2100):
             records[stamp].trigger = 1
-        _, segments, _ = model.run(settings(slot_log2=11, post=1), records)
+        _, segments, _, _ = model.run(settings(slot_log2=11, post=1), records)
 
         # Two slots of 1024 pairs, and no slot is freed
         self.assertEqual([segment.slot for segment in segments], [0, 1])
         self.assertEqual([segment.start for segment in segments], [54, 2100])
+
+    def test_lost_trigger(self):
+        # k = 11, P = 1: the triggers at 2100 and 4200 close both slots, on
+        # the odd beats 2101 and 4201, and no slot is freed
+        def memory_full(extra):
+            records = beats(4400)
+            records[0].sync = 1
+            for index in (2100, 4200) + extra:
+                records[index].trigger = 1
+            return records
+
+        cases = [
+            ((), 0),
+            ((2101,), 0),
+            ((4201,), 0),
+            ((4202,), 1),
+            ((4203,), 1),
+        ]
+        for extra, lost in cases:
+            with self.subTest(triggers=extra):
+                _, segments, _, result = model.run(settings(slot_log2=11, post=1), memory_full(extra))
+                self.assertEqual([segment.start for segment in segments], [54, 2100])
+                self.assertEqual(result, lost)
+
+        # A trigger on a beat without its valids counts too, and the dropped
+        # beat is no gap
+        records = memory_full((4210,))
+        records[4210] = Record(0, 0, 0, 0, trigger=1)
+        _, _, gaps, result = model.run(settings(slot_log2=11, post=1), records)
+        self.assertEqual(result, 1)
+        self.assertEqual(gaps, 1)
 
     def test_checks_bite(self):
         wrong_models = [

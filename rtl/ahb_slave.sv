@@ -172,13 +172,10 @@ module ahb_slave (
   // Wait states while an address phase is captured but not yet taken
   assign ahb_hreadyout = hreadyout_reg & ~captured;
 
-  // Request fields, held while req is high
-  always_ff @(posedge hclk or negedge hreset_n) begin
-    if (!hreset_n) begin
-      bridge_write <= 1'b0;
-      bridge_addr  <= 12'd0;
-      bridge_wdata <= 32'd0;
-    end else if (take) begin
+  // Request fields, held while req is high. They have no reset, because
+  // clk_smp may be loading them when hresetn asserts.
+  always_ff @(posedge hclk) begin
+    if (take) begin
       bridge_write <= captured_write;
       bridge_addr  <= captured_addr;
       bridge_wdata <= ahb_hwdata;
@@ -222,8 +219,6 @@ module ahb_slave (
       reg_write      <= 1'b0;
       reg_addr       <= 12'd0;
       reg_wdata      <= 32'd0;
-      response_rdata <= 32'd0;
-      response_err   <= 1'b0;
     end else begin
       reg_req <= 1'b0;
       case (target_state)
@@ -239,8 +234,6 @@ module ahb_slave (
 
         S_BUSY: begin
           if (reg_ack) begin
-            response_rdata <= reg_rdata;
-            response_err   <= reg_err;
             if (req_seen) begin
               ack          <= 1'b1;
               target_state <= S_DONE;
@@ -269,6 +262,15 @@ module ahb_slave (
           target_state <= S_IDLE;
         end
       endcase
+    end
+  end
+
+  // Response fields, held while ack is high. They have no reset, because
+  // hclk may be loading them when rst_smp_n asserts.
+  always_ff @(posedge clk_smp) begin
+    if (target_state == S_BUSY && reg_ack) begin
+      response_rdata <= reg_rdata;
+      response_err   <= reg_err;
     end
   end
 

@@ -116,6 +116,7 @@ module alehoof_acq #(
   logic                 seg_close;
   logic [63:0]          seg_desc;
   logic                 capture_busy;
+  logic                 trigger_lost;
   logic [7:0]           gap_count;
 
   logic                 wr_valid;
@@ -209,6 +210,7 @@ module alehoof_acq #(
     .wr_addr       (wr_addr),
     .wr_data       (wr_data),
     .capture_busy  (capture_busy),
+    .trigger_lost  (trigger_lost),
     .gap_count     (gap_count)
   );
 
@@ -426,6 +428,7 @@ module alehoof_acq #(
     .cfg_slot_log2 (cfg_slot_log2),
     .cfg_post      (cfg_post),
     .capture_busy  (capture_busy),
+    .trigger_lost  (trigger_lost),
     .gap_count     (gap_count),
     .head          (head),
     .read          (read),

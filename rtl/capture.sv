@@ -29,6 +29,7 @@ module capture (
   output logic [63:0] wr_data,
 
   output logic        capture_busy,
+  output logic        trigger_lost,
   output logic [7:0]  gap_count
 );
 
@@ -152,6 +153,9 @@ module capture (
   assign slot_pairs  = 12'd1 << (cfg_slot_log2 - 4'd1);
   assign slot_take   = cfg_arm & ~slot_open & slot_avail;
   assign slot_drop   = slot_open & ~cfg_arm;
+
+  // A trigger while armed finds no open slot and none free
+  assign trigger_lost = trigger & cfg_arm & ~slot_open & ~slot_avail;
 
   assign writing     = slot_open & cfg_arm & pair_complete;
   // An adc_sync on the beat that takes a slot falls inside it, since that

@@ -28,6 +28,7 @@ module control_regs #(
   input  logic                 seg_go,
 
   input  logic                 capture_busy,
+  input  logic                 trigger_lost,
   input  logic [7:0]           gap_count,
   input  logic [6:0]           head,
   input  logic [6:0]           read,
@@ -357,6 +358,24 @@ module control_regs #(
   end
 
   // ----------------------------------------------------------
+  // Lost trigger flag
+  // ----------------------------------------------------------
+
+  // Set and clear never meet, since a lost trigger needs CTRL.ARM at 1
+  // and the clearing write finds it at 0.
+  logic status_lost;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_lost <= 1'b0;
+    end else if (write_ctrl && reg_wdata[0] && !cfg_arm) begin
+      status_lost <= 1'b0;
+    end else if (trigger_lost) begin
+      status_lost <= 1'b1;
+    end
+  end
+
+  // ----------------------------------------------------------
   // Read data
   // ----------------------------------------------------------
 
@@ -365,7 +384,7 @@ module control_regs #(
   logic [31:0] read_data;
   logic        read_error;
 
-  assign status   = {2'b00, unread, occupied, gap_count, 6'd0, capture_busy, cfg_arm};
+  assign status   = {2'b00, unread, occupied, gap_count, 5'd0, status_lost, capture_busy, cfg_arm};
   assign pointers = {9'd0, tail, 1'b0, read, 1'b0, head};
 
   always_comb begin

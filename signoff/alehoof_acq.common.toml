@@ -37,6 +37,17 @@ stage  = "layout"
 reason = "scan flops replace the flip-flops after the floorplan and chains are stitched after global placement, so the synthesised netlist and the RTL have unloaded scan_in and scan_out tied low"
 
 # ------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------
+
+# hresetn is released on an hclk edge and takes the budget of the other
+# AHB inputs (interface description, section 3.4).
+[[timing.port]]
+name     = "hresetn"
+modes    = ["func"]
+input_ns = [0.0, 5.0]
+
+# ------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------
 
@@ -59,7 +70,7 @@ scheme = "other"
 modes  = ["func"]
 from   = ["hresetn"]
 to     = ["u_ahb_slave.captured", "u_ahb_slave.captured_addr", "u_ahb_slave.captured_size", "u_ahb_slave.captured_write"]
-reason = "AHB-Lite deasserts HRESETn synchronously to HCLK; the address-phase capture registers take the pin directly so that a transfer in the first cycle after release is kept while the slave is still held by its synchroniser"
+reason = "AHB-Lite deasserts HRESETn synchronously to HCLK, and the release is timed to these registers for recovery and removal against hclk with the AHB input budget; they take the pin directly so that a transfer in the first cycle after release is kept while the slave is still held by its synchroniser"
 
 [[crossing]]
 scheme = "reset"
@@ -78,12 +89,12 @@ reason = "run flags that rise once their domain leaves reset, each read through 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb_slave.bridge_write", "u_ahb_slave.bridge_wdata", "u_ahb_slave.bridge_addr"]
-reason = "request fields held stable while the bridge request level is high"
+reason = "request fields, with no reset, loaded at take and held stable while the bridge request level is high"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb_slave.response_err", "u_ahb_slave.response_rdata"]
-reason = "response fields held stable while the bridge acknowledge level is high"
+reason = "response fields, with no reset, loaded at the register file's acknowledge and held stable while the bridge acknowledge level is high"
 
 [[crossing]]
 scheme = "qualified"

@@ -22,3 +22,32 @@ built     = "build/alehoof_acq/handoff/*.lib"
 [[rebuilt]]
 committed = "views/*.lef"
 built     = "build/alehoof_acq/handoff/*.lef"
+
+# ------------------------------------------------------------
+# Faults in STATUS.LOST
+# ------------------------------------------------------------
+
+[[fault]]
+name  = "lost_set_with_a_slot_free"
+build = '''sed -i 's/ & ~slot_open & ~slot_avail;/ \& ~slot_open;/' rtl/capture.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "lost_set_while_disarmed"
+build = '''sed -i 's/= trigger & cfg_arm & ~slot_open/= trigger \& ~slot_open/' rtl/capture.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "lost_set_with_a_slot_open"
+build = '''sed -i 's/ & cfg_arm & ~slot_open & ~slot_avail;/ \& cfg_arm \& ~slot_avail;/' rtl/capture.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "lost_cleared_by_any_ctrl_write"
+build = '''sed -i 's/if (write_ctrl \&\& reg_wdata\[0\] \&\& !cfg_arm) begin/if (write_ctrl) begin/' rtl/control_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "lost_set_by_reset"
+build = '''sed -i '/if (!rst_n) begin/{n;s/status_lost <= 1.b0;/status_lost <= 1'"'"'b1;/}' rtl/control_regs.sv'''
+fails = "bench"

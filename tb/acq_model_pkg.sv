@@ -82,6 +82,24 @@ package acq_model_pkg;
   endfunction
 
   // ----------------------------------------------------------
+  // STATUS register
+  // ----------------------------------------------------------
+
+  localparam int STATUS_LOST_BIT = 2;
+
+  function automatic bit [31:0] status_word(bit armed, bit busy, bit lost, int gaps, int occupied, int unread);
+    bit [31:0] word;
+    word        = '0;
+    word[0]     = armed;
+    word[1]     = busy;
+    word[2]     = lost;
+    word[15:8]  = 8'(gaps);
+    word[22:16] = 7'(occupied);
+    word[29:23] = 7'(unread);
+    return word;
+  endfunction
+
+  // ----------------------------------------------------------
   // Recombination of one segment
   // ----------------------------------------------------------
 

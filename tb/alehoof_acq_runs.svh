@@ -177,10 +177,9 @@
   // smoke
   // ----------------------------------------------------------
 
-  task automatic run_smoke();
+  task automatic smoke_steps();
     ahb_req_t req;
     longint   last;
-    bring_up();
     check_reset_values();
 
     req = make_req(0, ADDR_CTRL, 0, RESP_OKAY);
@@ -196,6 +195,11 @@
     drain(4000);
     check_settings();
     read_check(ADDR_POINTERS, {9'd0, 7'd5, 1'b0, 7'd5, 1'b0, 7'd5}, '1);
+  endtask
+
+  task automatic run_smoke();
+    bring_up();
+    smoke_steps();
   endtask
 
   // ----------------------------------------------------------
@@ -1346,6 +1350,279 @@
   endtask
 
   // ----------------------------------------------------------
+  // lost
+  // ----------------------------------------------------------
+
+  localparam bit [31:0] STATUS_BUT_UNREAD = 32'hc07f_ffff;
+
+  // STATUS with every slot held and none open, unread aside
+  task automatic check_held_status(input bit lost, input string where);
+    bit [31:0] data;
+    bit [31:0] expected;
+    read_value(ADDR_STATUS, data);
+    expected = status_word(model_arm, 0, lost, model_gaps, slots_of(model_k), 0);
+    if ((data & STATUS_BUT_UNREAD) != expected)
+      fail($sformatf("STATUS 0x%08h %s, 0x%08h expected outside bits [29:23]", data, where, expected));
+  endtask
+
+  // LOST, armed and the bits that read 0
+  task automatic check_lost(input bit lost, input string where);
+    bit [31:0] data;
+    read_value(ADDR_STATUS, data);
+    if (data[STATUS_LOST_BIT] != lost || data[0] != model_arm || data[7:3] != 0 || data[31:30] != 0)
+      fail($sformatf("STATUS 0x%08h %s, LOST %0d and armed %0d expected", data, where, lost, model_arm));
+  endtask
+
+  task automatic rearm(input string where);
+    disarm();
+    arm();
+    check_held_status(0, where);
+  endtask
+
+  // Lets the host take the LAST word of segment ordinal, which the readout
+  // holds, and holds the next segment's LAST word. free_cyc is the first
+  // beat after the transfer, from which the slot may be freed.
+  task automatic release_last(output int ordinal, output longint free_cyc);
+    int done;
+    int waited;
+    waited = 0;
+    while (!ready_stall || rd_valid !== 1'b1) begin
+      @(posedge rd_clock);
+      waited++;
+      if (waited > 4000) begin
+        fail("readout never held a LAST word");
+        break;
+      end
+    end
+    rd_wait(4);
+    ordinal = stream_seg;
+    done    = segments_done;
+    @(posedge rd_clock);
+    #0.5;
+    stall_seg   = ordinal + 1;
+    stall_pos   = expected_words(ordinal + 1) - 1;
+    stall_armed = 1;
+    ready_stall = 0;
+    wait (segments_done != done);
+    free_cyc = segs[ordinal].free_cyc;
+  endtask
+
+  // A trigger on an even beat near the free of a slot, with every other slot
+  // held, and the new slot's own trigger later. The descriptor shows which
+  // trigger the slot took and, with P = S, its pair 0. LOST must be set
+  // exactly when the first trigger came before pair 0. With a take on an
+  // odd beat, pair 0 - 2 is the beat of the cycle in which the slot is freed.
+  task automatic lost_at_free(input int offset, output longint free_cyc, output longint lost_cycle,
+                              output longint pair0);
+    longint    own_cycle;
+    longint    taken;
+    longint    stamp;
+    int        ordinal;
+    int        slot;
+    int        pairs;
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [31:0] data;
+    pairs = 1 << (model_k - 1);
+    pair0 = -1;
+    release_last(ordinal, free_cyc);
+    slot       = segs[ordinal].index;
+    lost_cycle = align_up(free_cyc + longint'(offset));
+    own_cycle  = align_up(free_cyc + FREE_MARGIN + 8);
+    trigger_at[lost_cycle] = 1;
+    trigger_at[own_cycle]  = 1;
+    wait_cycle(own_cycle + 2 * longint'(pairs) + 20);
+
+    read_value(ADDR_DESC + 12'(8 * slot), low);
+    read_value(ADDR_DESC + 12'(8 * slot + 4), high);
+    stamp = longint'({high, low[31:24]});
+    taken = -1;
+    if (stamp == lost_cycle - epoch_of(lost_cycle))
+      taken = lost_cycle;
+    if (stamp == own_cycle - epoch_of(own_cycle))
+      taken = own_cycle;
+    pair0 = taken - 2 * longint'((int'(low[11:0]) - (slot << model_k)) / 2);
+    if (taken < 0 || pair0 <= free_cyc || pair0 > free_cyc + FREE_MARGIN + 2) begin
+      pair0 = -1;
+      fail($sformatf("slot %0d freed at cycle %0d has descriptor 0x%08h%08h, trigger %0d or %0d expected",
+                     slot, free_cyc, high, low, lost_cycle - epoch_of(lost_cycle), own_cycle - epoch_of(own_cycle)));
+      return;
+    end
+    if ((taken == lost_cycle) != (lost_cycle >= pair0))
+      fail($sformatf("slot %0d with pair 0 at cycle %0d took the trigger of cycle %0d", slot, pair0, taken));
+    read_value(ADDR_STATUS, data);
+    note($sformatf("trigger at beat %0d from pair 0 of slot %0d, %0d clk_smp edges after the LAST word: LOST %0d",
+                   lost_cycle - pair0, slot, lost_cycle - free_cyc + 1, data[STATUS_LOST_BIT]));
+    if (data[STATUS_LOST_BIT] != (lost_cycle < pair0))
+      fail($sformatf("STATUS 0x%08h after a trigger %0d beats before pair 0 of the freed slot, LOST %0d expected",
+                     data, pair0 - lost_cycle, lost_cycle < pair0));
+  endtask
+
+  // The slot that fills the memory closes on the odd beat of its last pair.
+  // A trigger there is the open slot's, and one on the next beat is lost.
+  // Every beat in between carries a trigger as well.
+  task automatic lost_at_close(input bit after);
+    int     ordinal;
+    longint free_cyc;
+    longint own_cycle;
+    longint closing;
+    release_last(ordinal, free_cyc);
+    own_cycle = align_up(free_cyc + FREE_MARGIN + 8);
+    closing   = own_cycle + 2 * longint'(model_post) - 1;
+    for (longint cycle = own_cycle; cycle <= closing; cycle++)
+      trigger_at[cycle] = 1;
+    if (after)
+      trigger_at[closing + 1] = 1;
+    wait_cycle(closing + 20);
+    check_held_status(after, after ? "after a trigger on the beat after the last close"
+                                   : "after triggers up to the closing beat");
+  endtask
+
+  task automatic run_lost();
+    bit [31:0] data;
+    bit        err;
+    bit        seen_okay;
+    longint    cycle;
+    longint    free_cyc;
+    longint    lost_cycle;
+    longint    pair0;
+    longint    last;
+    int        boundary;
+    int        spacing;
+    ahb_req_t  req;
+    bring_up();
+    smoke_steps();
+
+    // slots free: a trigger on every beat, read at full rate
+    ready_mode = READY_HIGH;
+    start_capture(6, 32, 200);
+    trigger_mode = TRIGGER_ALWAYS;
+    wait_segments(segments_done + 8, 6000);
+    check_lost(0, "with a trigger on every beat and slots free");
+
+    // readout held, so every slot fills and the triggers after that are
+    // lost; LOST never shows beside an open or a free slot in one read
+    stall_at(stream_seg + 1, expected_words(stream_seg + 1) - 1, 4000);
+    do begin
+      smp_wait(20);
+      read_value(ADDR_STATUS, data);
+      if (data[STATUS_LOST_BIT] && (data[22:16] != 7'd64 || data[1]))
+        fail($sformatf("STATUS 0x%08h shows LOST with a slot open or free", data));
+    end while (data[22:16] != 7'd64 && cyc_now < 60000);
+    smp_wait(100);
+    trigger_mode = TRIGGER_OFF;
+    check_held_status(1, "with a trigger on every beat and every slot held");
+
+    // writing 1 or 0 to an armed CTRL keeps it, arming again clears it
+    write_ok(ADDR_CTRL, 32'd1);
+    check_held_status(1, "after 1 was written to CTRL.ARM while it was 1");
+    disarm();
+    check_held_status(1, "after CTRL.ARM was cleared");
+    arm();
+    check_held_status(0, "after capture was armed again");
+
+    // disarmed, a trigger on every beat
+    disarm();
+    trigger_mode = TRIGGER_ALWAYS;
+    smp_wait(300);
+    trigger_mode = TRIGGER_OFF;
+    smp_wait(4);
+    check_held_status(0, "after triggers while disarmed");
+
+    // armed, beats dropped in one band, the other or both, no trigger
+    arm();
+    cycle = cyc_now + 4;
+    for (int i = 0; i < 60; i++) begin
+      plan_gap(cycle + longint'(3 * i), i % 3 != 1, i % 3 != 0);
+    end
+    wait_cycle(cycle + 200);
+    check_held_status(0, "after dropped beats without a trigger");
+
+    // one trigger on a beat that is part of a gap, then one on a whole beat
+    cycle = cyc_now + 10;
+    plan_gap(cycle, 1, 1);
+    trigger_at[cycle] = 1;
+    wait_cycle(cycle + 10);
+    check_held_status(1, "after one trigger on a gap beat");
+    rearm("after capture was armed again");
+    cycle = cyc_now + 10;
+    trigger_at[cycle] = 1;
+    wait_cycle(cycle + 10);
+    check_held_status(1, "after one trigger on a whole beat");
+
+    // a trigger swept across the free of a slot, first in steps of two
+    // beats, then aimed at the beat before the last pair 0
+    boundary = 0;
+    spacing  = 8;
+    for (int trial = 0; trial < 16; trial++) begin
+      rearm("before a trigger at the free of a slot");
+      lost_at_free(trial < 10 ? 2 * trial + 1 : spacing - 2, free_cyc, lost_cycle, pair0);
+      if (pair0 >= 0) begin
+        spacing = int'(pair0 - free_cyc);
+        if (pair0 - lost_cycle == 2)
+          boundary++;
+      end
+    end
+    note($sformatf("%0d triggers fell two beats before pair 0 of the freed slot", boundary));
+    if (boundary < 4)
+      fail($sformatf("only %0d triggers of the sweep fell two beats before pair 0", boundary));
+
+    // the close that fills the memory
+    rearm("before triggers up to the last close");
+    lost_at_close(0);
+    lost_at_close(1);
+
+    // hresetn alone keeps it; a STATUS read in the slave's first cycle
+    req            = make_req(0, ADDR_STATUS, 0, RESP_OKAY);
+    req.check_data = 1;
+    req.data       = status_word(1, 0, 1, model_gaps, 64, 0);
+    req.mask       = STATUS_BUT_UNREAD;
+    pulse_hresetn_first(RESET_MIN_NS, req);
+    check_held_status(1, "after hresetn");
+
+    // rst_rd_n alone keeps it; reads while it is held and at its release
+    fork
+      pulse_resets(0, 0, 1, RESET_MIN_NS);
+      begin
+        #(100.0);
+        check_lost(1, "while rst_rd_n is held");
+        wait (rst_rd_n === 1'b1);
+        check_lost(1, "in the first cycles after rst_rd_n");
+      end
+    join
+    wait_segments(segments_done + 2, 4000);
+    check_lost(1, "after the replay that followed rst_rd_n");
+
+    // rst_smp_n clears it; reads from before the release until one is OKAY
+    seen_okay = 0;
+    fork
+      pulse_resets(1, 0, 0, RESET_MIN_NS);
+      begin
+        #(RESET_MIN_NS - 60.0);
+        for (int i = 0; i < 16; i++) begin
+          reg_read(ADDR_STATUS, RESP_ANY, data, err);
+          if (err && seen_okay)
+            fail("ERROR response to a STATUS read after an OKAY once rst_smp_n was released");
+          if (!err && data != 32'd0)
+            fail($sformatf("STATUS reads 0x%08h after rst_smp_n, 0 expected", data));
+          seen_okay |= !err;
+        end
+      end
+    join
+    if (!seen_okay)
+      fail("no OKAY response to 16 STATUS reads across the release of rst_smp_n");
+    restart_smp();
+    check_reset_values();
+
+    // capture again from the reset state
+    start_capture(5, 6, 200);
+    plan_triggers(3, 0, 20, last);
+    wait_cycle(last + 40);
+    wait_segments(segments_done + 3, 3000);
+    drain(4000);
+  endtask
+
+  // ----------------------------------------------------------
   // Dispatch
   // ----------------------------------------------------------
 
@@ -1364,6 +1641,7 @@
       "reset_alone":  run_reset_alone();
       "reset_sweep":  run_reset_sweep();
       "handover":     run_handover();
+      "lost":         run_lost();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

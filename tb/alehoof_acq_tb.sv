@@ -1660,6 +1660,65 @@ module alehoof_acq_tb;
     end
   endtask
 
+  // ----------------------------------------------------------
+  // Lost triggers
+  // ----------------------------------------------------------
+
+  localparam int LOST_NO    = 0;
+  localparam int LOST_YES   = 1;
+  localparam int LOST_MAYBE = 2;
+
+  // STATUS.LOST after the triggers of the latest arm period up to cycle
+  // stop, once every segment that closed by then is known. A trigger sets
+  // it for certain when capture was surely armed and every slot surely held
+  // a closed segment. It may set it when the arm write or the free of a
+  // slot falls in a window that the bench cannot place to the cycle.
+  function automatic int lost_expected(longint stop);
+    int       last_arm;
+    int       slots;
+    int       result;
+    int       sure_held;
+    int       may_held;
+    longint   closing;
+    bit       sure_armed;
+    bit [2:0] flags;
+
+    last_arm = arms.size() - 1;
+    if (last_arm < 0)
+      return LOST_NO;
+    if (arms[last_arm].off && arms[last_arm].off_hi < stop)
+      stop = arms[last_arm].off_hi;
+    slots  = slots_of(model_k);
+    result = LOST_NO;
+    for (longint cycle = arms[last_arm].on_lo; cycle <= stop; cycle++) begin
+      if (!history_present(cycle))
+        return LOST_MAYBE;
+      flags = hist_flags[int'(cycle & longint'(HIST_SIZE - 1))];
+      if (!flags[2])
+        continue;
+
+      // a slot holds its segment from the cycle after the closing beat
+      sure_held = 0;
+      may_held  = 0;
+      foreach (segs[i]) begin
+        closing = segs[i].first_cyc + 2 * longint'(segs[i].pairs) - 1;
+        if (closing >= cycle)
+          continue;
+        if (!segs[i].accepted || cycle <= segs[i].free_cyc)
+          sure_held++;
+        if (!segs[i].accepted || cycle <= segs[i].free_cyc + FREE_MARGIN)
+          may_held++;
+      end
+
+      sure_armed = cycle > arms[last_arm].on_hi && (!arms[last_arm].off || cycle < arms[last_arm].off_lo);
+      if (sure_armed && sure_held >= slots)
+        return LOST_YES;
+      if (may_held >= slots)
+        result = LOST_MAYBE;
+    end
+    return result;
+  endfunction
+
   // Stops the triggers, disarms once the last segment has closed, waits
   // until every slot is free and checks that no due segment is missing.
   task automatic drain(input int limit_cycles);
@@ -1671,6 +1730,8 @@ module alehoof_acq_tb;
     bit        blocked;
     int        ordinal;
     int        arm_id;
+    int        lost;
+    bit [31:0] mask;
 
     trigger_mode = TRIGGER_OFF;
     trigger_at.delete();
@@ -1688,7 +1749,13 @@ module alehoof_acq_tb;
       end
     end while (status[22:16] != 0);
     rd_wait(8);
-    read_check(ADDR_STATUS, {2'b00, 7'd0, 7'd0, 8'(model_gaps), 6'd0, 1'b0, 1'b0}, 32'hffffffff);
+    lost = lost_expected(cyc_now);
+    mask = '1;
+    if (lost == LOST_MAYBE)
+      mask[STATUS_LOST_BIT] = 1'b0;
+    if (lost != LOST_NO)
+      note(lost == LOST_YES ? "STATUS.LOST expected set" : "STATUS.LOST left open");
+    read_check(ADDR_STATUS, status_word(0, 0, lost == LOST_YES, model_gaps, 0, 0), mask);
 
     for (arm_id = 0; arm_id < arms.size(); arm_id++) begin
       if (!arms[arm_id].off || arms[arm_id].checked)
