@@ -132,9 +132,10 @@ Reset         Cleared                       Seen at the ports
               free, settings at reset       ``rst_smp_n`` falls. A word transferred
               values, datapath and FIFO     up to that edge is the next word of the
               write side empty              old stream, and the rest of the segment
-                                            being read is lost. Every AHB access ends
-                                            with ERROR while the slave sees
-                                            ``clk_smp`` in reset.
+                                            being read is lost. An AHB access in
+                                            progress ends as given in section 8, and
+                                            every later access ends with ERROR while
+                                            the slave sees ``clk_smp`` in reset.
 ``hresetn``   AHB slave and the bridge's    ``ahb_hreadyout`` is 1 and ``ahb_hresp``
               ``hclk`` side                 0 while ``hresetn`` is low. An access that
                                             was in the bridge may or may not take
@@ -175,9 +176,10 @@ Reset         First transfer
               then served normally.
 ``rst_smp_n`` An AHB access that reaches the slave before the slave sees the
               release (three ``clk_smp`` edges, then two ``hclk`` edges) ends with
-              ERROR and changes nothing. ADC beats are taken from the first
-              ``clk_smp`` edge at which the domain is out of reset, and the first
-              beat taken has timestamp 0.
+              ERROR and changes nothing. An access held while the slave settles
+              after ``hresetn`` reaches the slave when it has settled. ADC beats
+              are taken from the first ``clk_smp`` edge at which the domain is out
+              of reset, and the first beat taken has timestamp 0.
 ``rst_rd_n``  ``rd_valid`` rises no earlier than both FIFO sides running. The first
               word is a HEAD0 word.
 ============= =====================================================================
@@ -252,9 +254,12 @@ Type   Name     Bits [23:0]
 A segment is sent as HEAD0, HEAD1 and then 8 (S - W) sample words, where
 S = 2^(k-1) and W is 1 for ``TAPS`` up to 9 and 2 above. The last sample
 word has type LAST. Segments are sent in the order in which they closed.
-The headers carry everything that the host needs to place the samples in
-time, so the stream never depends on a descriptor that a later segment
-may overwrite.
+The headers carry T and k. To place the samples in time the host also
+needs P (``POST_CFG``, which cannot change while a segment is stored) and
+W, because the first output sample has the timestamp
+(T and not 1) - 2 (S - P) + 2W (Functional Description, sections 4.2 and
+6.2). The stream therefore never depends on a descriptor that a later
+segment may overwrite.
 
 5.3 Output FIFO
 ---------------
@@ -353,8 +358,11 @@ through ``hresetn`` and ``rst_rd_n``.
 -----------------------
 
 ``STATUS`` holds the fields below. The counters head, read and tail are
-those of ``POINTERS``, modulo 128. Every field of one read is taken in
-the same ``clk_smp`` cycle.
+those of ``POINTERS``, modulo 128. The register file serves an access to
+``CTRL``, ``STATUS`` or ``POINTERS`` in one ``clk_smp`` cycle, which starts
+after the ``hclk`` edge that ends the address phase and ends before the
+data phase ends. A read takes every field in that cycle, and a write acts
+at the edge that ends it.
 
 ======== ======================= ==============================================
 Bits     Field                   Meaning
@@ -385,9 +393,42 @@ reads 0.
 
 In ``POINTERS``, head counts the slots that capture has taken, read the
 descriptors that the sequencer has fetched, and tail the segments whose
-LAST word the host has accepted. The slot of a count c is c mod N. A slot
-that capture abandons (``CTRL.ARM`` cleared) is given back, and head
-steps back by one. During a replay after ``rst_rd_n``, read equals tail.
+LAST word the host has accepted, each at the edge given in the table
+below. The slot of a count c is c mod N. A slot that capture abandons
+(``CTRL.ARM`` cleared) is given back, and head steps back by one. While
+the read side is in reset after ``rst_rd_n``, and until the write side
+sees it running, read equals tail. It is set to tail from the third
+``clk_smp`` edge after ``rst_rd_n`` falls, or the fourth if the
+synchroniser resolves late.
+
+The table below gives the ``clk_smp`` edge at which each field changes
+after its cause. Where the cause is at the ADC pins, edge 1 is the edge at
+which the port registers take it, which for an incomplete pair is the
+edge of its odd timestamp. W is the edge at which a ``CTRL`` write acts,
+and R is the ``clk_rd`` edge that transfers a LAST word.
+
+============================ ============================ ======================================
+Cause                        Fields                       Edge
+============================ ============================ ======================================
+``CTRL`` write               armed, LOST cleared as above W
+slot taken                   busy 1, head +1, occupied +1 the edge after ``CTRL.ARM`` is 1 with
+                                                          no slot open and a slot free, which is
+                                                          W + 1 after the arming write, edge 3
+                                                          of the previous segment's last
+                                                          post-trigger beat, or the edge after
+                                                          tail steps
+slot abandoned               busy 0, head -1, occupied -1 W + 1 after the write that clears
+                                                          ``CTRL.ARM``
+last post-trigger beat       busy 0                       2
+last post-trigger beat       unread +1                    4, at the descriptor SRAM write
+last post-trigger beat       read +1, unread -1           9 if the sequencer is preparing no
+                                                          other segment, later otherwise
+incomplete pair, slot open   GAPS +1                      2
+``adc_sync``, slot open      GAPS +1                      2
+trigger that finds no slot   LOST 1                       2
+LAST word transferred at R   tail +1, occupied -1         the fifth edge after R, or the sixth
+                                                          if the synchroniser resolves late
+============================ ============================ ======================================
 
 7.3 Descriptors
 ---------------
@@ -433,8 +474,9 @@ read on two banks
 capture descriptor write,       The write is made in the cycle after the segment closes.
 sequencer fetch and register    In the closing cycle neither read is granted. Otherwise
 readback on the descriptor      the fetch goes first and the readback waits. The closed
-SRAM                            count advances with the write, so a fetch never returns
-                                the slot's previous descriptor.
+SRAM                            count, and with it ``STATUS`` unread, advances at the edge
+                                of the write (section 7.2), so a fetch never returns the
+                                slot's previous descriptor.
 capture descriptor write and    A readback served before the write returns the old
 ``DESC_LO`` readback of the     descriptor, and one served after it the new one. Which
 same slot                       of the two the host gets is free, but the 64 bits never
@@ -476,13 +518,16 @@ host stops taking words         The FIFO fills and the recombiner waits (section
 FIFO empty                      ``rd_valid`` falls after the last word is taken and rises
                                 with the next word.
 LAST accepted, then             A LAST accepted at any edge before the reset frees its
-``rst_rd_n``                    slot, and the replay starts at the next segment. A LAST
-                                not accepted is sent again with its segment.
+``rst_rd_n``                    slot, and the stream restarts at the next segment. A
+                                LAST not accepted is sent again with its segment.
 ``rst_rd_n`` during a segment   The segment is sent again from HEAD0 (section 3.3).
 ``rst_smp_n`` during a segment  The segment is lost, and all slots are freed.
-AHB access and ``rst_smp_n``    ERROR, unless the response was already on its way. In
-                                either case every register is at its reset value
-                                afterwards.
+AHB access and ``rst_smp_n``    The access ends with ERROR, or with the response that
+                                the register file gave before ``rst_smp_n`` fell. Which
+                                of the two the host gets is free. A read that ends with
+                                that response carries the value that the register file
+                                answered, never other data. In either case every
+                                register is at its reset value afterwards.
 AHB access and ``hresetn``      The response is lost, and a write may or may not take
                                 effect. A new access waits until the old one has ended
                                 in ``clk_smp``.

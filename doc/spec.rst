@@ -172,8 +172,9 @@ a write to ``CTRL``, so a trigger in the cycle of the write that sets it
 finds it at 0 and sets nothing. A trigger while a slot is open never sets
 LOST, also in the cycle in which a segment closes. A slot is freed in the
 cycle in which the host's acceptance of its LAST word reaches ``clk_smp``
-and tail steps. In that cycle head - tail still equals N, so a trigger
-then sets LOST, and the freed slot can be taken from the next cycle.
+and tail steps (interface description, section 7.2). In that cycle
+head - tail still equals N, so a trigger then sets LOST, and the freed
+slot can be taken from the next cycle.
 
 4.3 Descriptor
 --------------
@@ -200,7 +201,8 @@ increments ``STATUS.GAPS`` (8 bits, saturating, cleared only by
 ``rst_smp_n``). Each incomplete pair counts once. An ``adc_sync`` while a
 slot is open also restarts the slot and counts as a gap, because the
 segment's timestamps must follow from T. This includes the beat on which
-a slot is taken, since that beat begins the slot's first pair. Every stored segment therefore
+a slot is taken, since that beat begins the slot's first pair. An
+``adc_sync`` that cuts a pair counts once. Every stored segment therefore
 holds 2S consecutive beats of each band.
 
 4.5 Capture timing
@@ -228,10 +230,10 @@ advances, only when the FIFO read side reports that the host accepted the
 segment's last word (type LAST, section 7). After ``rst_rd_n`` alone,
 ``read`` is set back to ``tail``.
 
-The count of closed segments advances in the cycle of the descriptor SRAM
-write or later, never at ``seg_close``, so the sequencer never fetches a
-slot's previous descriptor. On ``slot_drop`` the head steps back by one, and
-the next take gets the same slot.
+The count of closed segments advances at the ``clk_smp`` edge that writes
+the descriptor into the SRAM, never at ``seg_close``, so the sequencer
+never fetches a slot's previous descriptor. On ``slot_drop`` the head
+steps back by one, and the next take gets the same slot.
 
 6 Recombination
 ===============
@@ -301,6 +303,17 @@ fetch, seed computation and warm-up load overlap the current segment's
 tail. At the smallest slot size (k = 4) a segment gives 112 samples in
 58 cycles (1.93 per cycle) for TAPS up to 9, and 96 samples in 50 cycles
 (1.92) above TAPS 9.
+
+With every earlier segment sent, so that the FIFO is empty, and
+``rd_ready`` held at 1, a segment's HEAD0 word is on the port within 51
+``clk_smp`` cycles of the edge that takes its last post-trigger beat,
+whatever k and TAPS. Counted from that edge as edge 1, the descriptor is
+fetched at edge 9 (interface description, section 7.2), and the 29-step
+seed computation ends at edge 39. HEAD0 then enters the datapath at edge
+40 and the FIFO at edge 46. The read side loads it at the fourth
+``clk_rd`` edge after that, or the fifth if the synchroniser resolves
+late, which is at most 40 ns later. The 45 cycles, the 40 ns and the
+port's output delay add up to less than 51 cycles (434 ns).
 
 9 Settings and their update
 ===========================
