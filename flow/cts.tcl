@@ -470,14 +470,21 @@ foreach iterm [$register_net getITerms] {
 }
 set wtap_nets {}
 if {[llength $wtap_pins]} {
+    set wtap_regions [halve $wtap_pins [llength $wtap_pins] $wtap_size]
     if {![info exists gate_root]} {
         set gate_root [add_buffer clk_smp_gates $trunk_cell [expr {$root_x + 4.0}] [expr {$root_y + 6.0}] $smp_root]
     }
-    foreach region [halve $wtap_pins [llength $wtap_pins] $wtap_size] {
+    # A root of their own beside the gate lines' when those leave no room
+    # within the fanout limit of 8
+    set wtap_root $gate_root
+    if {[fanout $gate_root] + [llength $wtap_regions] > 8} {
+        set wtap_root [add_buffer clk_smp_wtaps $trunk_cell [expr {$root_x + 8.0}] [expr {$root_y + 6.0}] $smp_root]
+    }
+    foreach region $wtap_regions {
         set index [llength $wtap_nets]
         lassign [centre $region] x y
         set path [list [list $root_x $root_y] [list $root_x $line_y] [list $x $line_y] [list $x $y]]
-        set net  [add_buffer_path clk_smp_wtap_${index}_trunk $trunk_cell $path $gate_step $gate_root]
+        set net  [add_buffer_path clk_smp_wtap_${index}_trunk $trunk_cell $path $gate_step $wtap_root]
         set output [add_buffer clk_smp_wtap_${index}_driver sg13g2_buf_8 $x $y $net]
         foreach item $region {
             reconnect [lindex $item 0] $output
@@ -486,8 +493,17 @@ if {[llength $wtap_pins]} {
         puts [format "cts: write data tap %d at %.0f %.0f um, %d registers" $index $x $y [llength $region]]
     }
 }
-if {[info exists gate_root] && [fanout $gate_root] > 8} {
-    error "cts: [$gate_root getName] drives [fanout $gate_root] lines, more than 8"
+set line_roots {}
+if {[info exists gate_root]} {
+    lappend line_roots $gate_root
+}
+if {[info exists wtap_root] && $wtap_root ne $gate_root} {
+    lappend line_roots $wtap_root
+}
+foreach root $line_roots {
+    if {[fanout $root] > 8} {
+        error "cts: [$root getName] drives [fanout $root] lines, more than 8"
+    }
 }
 
 # ------------------------------------------------------------

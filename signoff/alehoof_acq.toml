@@ -51,3 +51,14 @@ fails = "bench"
 name  = "lost_set_by_reset"
 build = '''sed -i '/if (!rst_n) begin/{n;s/status_lost <= 1.b0;/status_lost <= 1'"'"'b1;/}' rtl/control_regs.sv'''
 fails = "bench"
+
+# ------------------------------------------------------------
+# Fault in the AHB bridge
+# ------------------------------------------------------------
+
+# The response fields cleared by rst_smp_n again: an acknowledge already
+# in the hclk synchroniser then ends a read with OKAY and 0.
+[[fault]]
+name  = "response_fields_cleared_by_rst_smp_n"
+build = '''sed -i -e 's/^  always_ff @(posedge clk_smp) begin$/  always_ff @(posedge clk_smp or negedge rst_smp_n) begin/' -e 's/^    if (target_state == S_BUSY \&\& reg_ack) begin$/    if (!rst_smp_n) begin\n      response_rdata <= 32'"'"'d0;\n      response_err   <= 1'"'"'b0;\n    end else if (target_state == S_BUSY \&\& reg_ack) begin/' rtl/ahb_slave.sv'''
+fails = "bench"

@@ -1124,6 +1124,151 @@
     smp_wait(cycles);
   endtask
 
+  localparam bit [31:0] SWEEP_SLOT_CFG = 32'd5;
+  localparam bit [31:0] SWEEP_POST_CFG = 32'd3;
+  localparam int        SWEEP_FIRST_NS = -29;
+  localparam int        SWEEP_STEP_NS  = 2;
+  localparam int        SWEEP_STEPS    = 81;
+
+  // Waits until the slave serves clk_smp again, checks both settings at
+  // their reset values and sets them away from those.
+  task automatic settings_after_smp_release();
+    bit [31:0] data;
+    bit        err;
+    int        polls;
+    polls = 0;
+    do begin
+      reg_read(ADDR_POST_CFG, RESP_ANY, data, err);
+      polls++;
+      if (!err && data != 32'd4)
+        fail($sformatf("POST_CFG reads 0x%08h after rst_smp_n, 4 expected", data));
+    end while (err && polls < 12);
+    if (err)
+      fail("no OKAY response within 12 accesses after rst_smp_n was released");
+    read_check(ADDR_SLOT_CFG, 32'd4, '1);
+    write_ok(ADDR_SLOT_CFG, SWEEP_SLOT_CFG);
+    write_ok(ADDR_POST_CFG, SWEEP_POST_CFG);
+  endtask
+
+  // One access whose address phase is planned four hclk edges ahead, with
+  // rst_smp_n asserted offset ns from that edge. An odd offset keeps the
+  // assertion 1 ns away from every hclk edge, so the order of tied events
+  // is not left to the simulator. The release before each step leaves the
+  // two clocks at almost the same phase, so a random wait of one to six
+  // hclk cycles moves the access to a new phase of clk_smp.
+  task automatic access_across_smp_reset(input ahb_req_t req, input int offset, output bit err,
+                                         output bit [31:0] data, output real start, output real stop);
+    real planned;
+    bit  lost;
+    hclk_wait(random_range(1, 6));
+    planned = $realtime + 4.0 * hclk_period;
+    fork
+      begin
+        #(planned + real'(offset) - $realtime);
+        pulse_resets(1, 0, 0, RESET_MIN_NS);
+      end
+      begin
+        hclk_wait(2);
+        #2;
+        ahb_transfer(req, err, lost, data);
+      end
+    join
+    start = addr_phase_time;
+    stop  = data_end_time;
+    if (lost)
+      fail($sformatf("%s lost without hresetn", req_text(req)));
+    if (start < planned - 0.5 || start > planned + 0.5)
+      fail($sformatf("address phase of %s at %0.3f ns, %0.3f ns planned", req_text(req), start, planned));
+  endtask
+
+  // rst_smp_n in 2 ns steps from before the address phase of one access to
+  // after its data phase. A read ends with ERROR or with the value written,
+  // and a write to STATUS ends with ERROR. The first wrong step of a sweep
+  // is reported in full and the rest are counted, so every sweep gets its
+  // report within the error limit.
+  task automatic sweep_smp_reset(input string name, input bit write, input bit [11:0] addr,
+                                 input bit [31:0] expected);
+    ahb_req_t  req;
+    bit        err;
+    bit [31:0] data;
+    real       start;
+    real       stop;
+    real       shortest;
+    real       longest;
+    int        offset;
+    int        errors;
+    int        okays;
+    int        met;
+    int        wrong;
+    int        last_wrong;
+    string     outcome;
+    errors   = 0;
+    okays    = 0;
+    met      = 0;
+    wrong    = 0;
+    shortest = 1.0e9;
+    longest  = 0.0;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      offset = SWEEP_FIRST_NS + step * SWEEP_STEP_NS;
+      req    = make_req(write, addr, random_word(), RESP_ANY);
+      access_across_smp_reset(req, offset, err, data, start, stop);
+      if (stop - start < shortest)
+        shortest = stop - start;
+      if (stop - start > longest)
+        longest = stop - start;
+      if (err)
+        errors++;
+      else begin
+        okays++;
+        if (real'(offset) < stop - start)
+          met++;
+        if (write || data != expected) begin
+          outcome = write ? "OKAY, ERROR expected"
+                          : $sformatf("OKAY with 0x%08h, ERROR or OKAY with 0x%08h expected", data, expected);
+          if (wrong == 0)
+            fail($sformatf("%s step %0d, rst_smp_n at %0d ns from the address phase: %s",
+                           name, step, offset, outcome));
+          wrong++;
+          last_wrong = offset;
+        end
+      end
+      settings_after_smp_release();
+    end
+    if (wrong > 1)
+      fail($sformatf("%s: %0d steps ended with a wrong response, the last with rst_smp_n at %0d ns",
+                     name, wrong, last_wrong));
+    if (real'(offset) <= longest)
+      fail($sformatf("%s: the last rst_smp_n at %0d ns falls before the data phase end at %0.0f ns",
+                     name, offset, longest));
+    note($sformatf("%s, rst_smp_n at %0d to %0d ns from the address phase, data phase ends at %0.0f to %0.0f ns: %s",
+                   name, SWEEP_FIRST_NS, offset, shortest, longest,
+                   $sformatf("%0d steps, %0d ERROR, %0d OKAY (%0d with rst_smp_n before the data phase end)",
+                             SWEEP_STEPS, errors, okays, met)));
+  endtask
+
+  // The fabric adds no IDLE cycles and no other slave's transfers here, so
+  // the address phase falls on the planned hclk edge.
+  task automatic smp_reset_across_access();
+    int other_percent;
+    int idle_percent;
+    disarm();
+    write_ok(ADDR_SLOT_CFG, SWEEP_SLOT_CFG);
+    write_ok(ADDR_POST_CFG, SWEEP_POST_CFG);
+    other_percent     = ahb_other_percent;
+    idle_percent      = ahb_idle_percent;
+    ahb_other_percent = 0;
+    ahb_idle_percent  = 0;
+
+    sweep_smp_reset("read SLOT_CFG", 0, ADDR_SLOT_CFG, SWEEP_SLOT_CFG);
+    sweep_smp_reset("read POST_CFG", 0, ADDR_POST_CFG, SWEEP_POST_CFG);
+    sweep_smp_reset("write STATUS", 1, ADDR_STATUS, 32'd0);
+
+    ahb_other_percent = other_percent;
+    ahb_idle_percent  = idle_percent;
+    read_check(ADDR_SLOT_CFG, SWEEP_SLOT_CFG, '1);
+    read_check(ADDR_POST_CFG, SWEEP_POST_CFG, '1);
+  endtask
+
   task automatic run_reset_sweep();
     bit        combos [7][3] = '{'{1, 0, 0}, '{0, 1, 0}, '{0, 0, 1}, '{1, 1, 0}, '{1, 0, 1}, '{0, 1, 1}, '{1, 1, 1}};
     int        id;
@@ -1217,6 +1362,9 @@
         drain(20000);
       end
     end
+
+    // rst_smp_n in 2 ns steps across a settings read and a STATUS write
+    smp_reset_across_access();
   endtask
 
   // ----------------------------------------------------------

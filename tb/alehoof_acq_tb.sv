@@ -503,6 +503,10 @@ module alehoof_acq_tb;
   int        ahb_idle_percent;
   int        ahb_wait_limit;
 
+  // Edges that took our latest address phase and ended its data phase
+  real       addr_phase_time;
+  real       data_end_time;
+
   // The fabric routes the selected slave's ready back, as an interconnect
   // would, so a wait state of another slave holds our address phase.
   assign ahb_hready = data_select_ours ? ahb_hreadyout : other_ready;
@@ -543,6 +547,7 @@ module alehoof_acq_tb;
   task automatic complete_ours();
     logic        err;
     logic [31:0] rdata;
+    data_end_time = $realtime;
     err   = ahb_hresp;
     rdata = ahb_hrdata;
     if ($isunknown(err)) begin
@@ -609,6 +614,8 @@ module alehoof_acq_tb;
     end
 
     if (ready) begin
+      if (addr_valid && !addr_req.other)
+        addr_phase_time = $realtime;
       data_valid       = addr_valid;
       data_req         = addr_req;
       data_ours        = addr_valid && !addr_req.other;
@@ -1931,6 +1938,8 @@ module alehoof_acq_tb;
     ahb_other_percent = 20;
     ahb_idle_percent  = 20;
     ahb_wait_limit = 400;
+    addr_phase_time = 0.0;
+    data_end_time   = 0.0;
     taps           = 8;
     warm_words     = 1;
     stream_seg     = 0;
