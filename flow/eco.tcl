@@ -451,6 +451,16 @@ if {$mode eq "func"} {
             dict lappend late_leaves [[[$block findInst $name] findITerm CLK] getNet] $offset
         }
     }
+    # Any other register that the routed tree leaves far after the mean
+    # has its leaf moved the same way, so that insertion delay and spread
+    # keep their limits. In run 27 bank 6's and 7's read data registers
+    # stood 0.43 ns after the mean, behind two repeaters of a long leaf.
+    set spread_window 0.25
+    dict for {name time} $times {
+        if {$time - $mean > $spread_window && $name ni $broadcast} {
+            dict lappend late_leaves [[[$block findInst $name] findITerm CLK] getNet] [expr {$time - $mean}]
+        }
+    }
     set feeds {}
     if {[dict size $late_leaves]} {
         foreach net [$block getNets] {
