@@ -455,7 +455,9 @@ if {$mode eq "func"} {
     # has its leaf moved the same way, so that insertion delay and spread
     # keep their limits. In run 27 bank 6's and 7's read data registers
     # stood 0.43 ns after the mean, behind two repeaters of a long leaf.
-    set spread_window 0.25
+    # With a window of 0.25 ns the moves left them at 0.36 ns once routed,
+    # 13 ps over the insertion limit, so leaves move from 0.15 ns.
+    set spread_window 0.15
     dict for {name time} $times {
         if {$time - $mean > $spread_window && $name ni $broadcast} {
             dict lappend late_leaves [[[$block findInst $name] findITerm CLK] getNet] [expr {$time - $mean}]
