@@ -11,13 +11,13 @@ Alehoof-ACQ Metal-Only Changes
 
 From release 1.5 the block carries 32 clusters of spare cells (the
 Implementation Plan, section 8). A functional change can then be made
-on the masks of the base by changing metal and vias only. Release 1.6 is
-the first such change: ``STATUS.LOST`` (the Interface Specification,
-section 7.2), made on the routed database of release 1.5.
+on the masks of the base by changing metal and vias only. Release 1.6
+was such a change: ``STATUS.LOST`` (the Interface Specification, section
+7.2), made on the routed database of release 1.5. Release 1.7 is a new
+base, built from RTL that holds ``STATUS.LOST``, and all 32 clusters are
+free in it.
 
-The base stays buildable. ``rtl/``, ``tb/``, ``model/`` and the flow are
-the base's, and ``make signoff-base`` rebuilds and signs off release 1.5
-alone. A change lives in ``eco/NAME/``:
+A change lives in ``eco/NAME/``:
 
 ==================== =====================================================
 File                 Contents
@@ -27,10 +27,15 @@ File                 Contents
 ``eco.tcl``          the change on the base's routed database
 ==================== =====================================================
 
-``make signoff`` builds the base to GDS, applies the patches to a copy of
-the sources in ``build/alehoof_acq_eco/src/``, synthesises the copy,
-runs ``eco.tcl`` on the base's ``8_final.odb``, streams the GDS, writes
-the views and signs off the result with ``signoff/alehoof_acq_eco.toml``.
+``rtl/``, ``tb/``, ``model/`` and the flow stay the base's, so that the
+base is rebuilt exactly. ``make eco-signoff-all ECO_NAME=NAME`` builds
+the base to GDS, applies the patches to a copy of the sources in
+``build/alehoof_acq_eco/src/``, synthesises the copy, runs ``eco.tcl`` on
+the base's ``8_final.odb``, streams the GDS, writes the views and signs
+off the result with ``signoff/alehoof_acq_eco.toml``, whose ``[frozen]``
+table names the base. ``eco/lost/`` applies to the sources of release 1.5
+and is built by ``make signoff`` at release 1.6 (commit ``2ed3b39``).
+Neither the build of release 1.7 nor CI reads it.
 
 2 Spare inventory
 =================
@@ -53,8 +58,8 @@ Cell                  Count Notes
 ===================== ===== ============================================
 
 ``make spare-report`` lists every cluster of a database with its region
-and place, and names the spares in use. After release 1.6 one cluster has
-nine spares in use, and the other 31 clusters are complete.
+and place, and names the spares in use. In release 1.7 every cluster is
+complete.
 
 3 Procedure
 ===========
@@ -73,7 +78,8 @@ nine spares in use, and the other 31 clusters are complete.
    joined pins that holds every kind of cell needed, connects the spares,
    destroys the wires of every net whose pins changed, and routes them
    with an incremental global route and a detailed route.
-4. Run ``make signoff``, then ``--release`` on the same build.
+4. Run ``make eco-signoff-all ECO_NAME=NAME``, then ``--release`` with
+   ``signoff/alehoof_acq_eco.toml`` on the same build.
 
 A change adds, moves and resizes no cell. Timing and electrical repair use
 free spare buffers and inverter pairs, and wiring. Antenna diodes can't be

@@ -19,12 +19,13 @@ are reached over AHB-Lite at the north edge, and scan uses the south
 edge. The behaviour at the ports and registers is defined in the
 interface description.
 
-The figures in this document come from run 24
-(``runs/r24_spares.rst``), which builds release 1.5 from an empty build
-with 32 clusters of spare cells. The views committed under ``views/``
-are run 24's. Sign-off of run 24 gives setup +0.109 ns and hold
-+0.066 ns over both modes and corners, and 65.67 mW at the typical
-corner.
+The figures in this document come from run 27
+(``runs/r27_release.rst``), which builds release 1.7 with 32 clusters of
+spare cells. The views committed under ``views/`` are run 27's. Sign-off
+of run 27 gives setup +0.136 ns and hold +0.087 ns over both modes and
+corners, and 64.68 mW at the typical corner. Release 1.7 is not signed
+off: the ``clk_smp`` insertion delay and the broadcast registers' offset
+miss their targets by 14 ps and 22 ps (section 11).
 
 2 Hand-off views
 ================
@@ -65,19 +66,19 @@ can be read with the netlist, the SPEF and the kit's Liberty alone.
 OpenSTA, one session per corner and mode, and fails on a negative slack,
 a slack that is not computed or a file that can't be read. With the
 period of ``clk_smp`` cut to 4 ns in a copy of the ``func`` SDC it must
-fail with a negative setup slack (``make views-read-bad``, -4.401 ns in
-run 24). On the views of run 24 the read gave the slacks below.
-Sign-off of the same database gave +3.024 ns for ``func`` setup at the
-fast corner, +27.043 ns for ``shift`` setup and +0.066 ns for ``shift``
+fail with a negative setup slack (``make views-read-bad``, -4.374 ns in
+run 27). On the views of run 27 the read gave the slacks below.
+Sign-off of the same database gave +3.086 ns for ``func`` setup at the
+fast corner, +27.304 ns for ``shift`` setup and +0.087 ns for ``shift``
 hold at the fast corner, and the same figures elsewhere.
 
 ======= ====== ============ ==========
 Mode    Corner Setup ns     Hold ns
 ======= ====== ============ ==========
-func    slow   +0.109       +0.238
-func    fast   +3.026       +0.066
-shift   slow   +24.590      +0.238
-shift   fast   +27.033      +0.061
+func    slow   +0.136       +0.188
+func    fast   +2.366       +0.088
+shift   slow   +25.269      +0.188
+shift   fast   +27.282      +0.088
 ======= ====== ============ ==========
 
 A read of the views differs from these figures only where a port budget
@@ -114,7 +115,7 @@ Metal-Only Changes.
 ======
 
 Signal pins lie on the edges below. Positions are in die coordinates, as
-placed in run 24 (the same as in runs 11, 16, 17 and 19 to 23). The pin placer
+placed in run 27 (the same as in runs 11, 16, 17 and 19 to 24). The pin placer
 keeps each group within its region of the floorplan, so a later run can
 move a pin within that region.
 
@@ -155,15 +156,15 @@ straps are left unconnected.
 
 The statement of work allows 3% of static drop on each rail, and the
 drops of the chip grid and the block grid add. The block's own share,
-measured by sign-off in run 24 at the workload run's power (65.67 mW at
+measured by sign-off in run 27 at the workload run's power (64.68 mW at
 the typical corner), is given below together with what remains for the
 chip up to the block's pins.
 
 ====== ================== ===================== =====================
 Rail   Block drop         Limit                 Left for the chip
 ====== ================== ===================== =====================
-VDD    0.206% (2.47 mV)   3% (36 mV at 1.2 V)   2.79% (33.53 mV)
-VSS    0.207% (2.49 mV)   3% (36 mV at 1.2 V)   2.79% (33.51 mV)
+VDD    0.198% (2.38 mV)   3% (36 mV at 1.2 V)   2.80% (33.62 mV)
+VSS    0.230% (2.76 mV)   3% (36 mV at 1.2 V)   2.77% (33.24 mV)
 ====== ================== ===================== =====================
 
 These drop and power figures are estimates (section 11).
@@ -235,6 +236,7 @@ Ports                               Clock      Input delay    Output delay   Edg
 ``ahb_*`` inputs                    hclk       0 to 5.0 ns                   north
 ``ahb_hrdata``, ``ahb_hreadyout``,  hclk                      5.0 ns         north
 ``ahb_hresp``
+``hresetn`` release                 hclk       0 to 5.0 ns                   north
 ``scan_in[5:0]``, ``scan_out[5:0]`` clk_smp    0 to 2.128 ns  2.128 ns       south
 ``scan_in[6]``, ``scan_out[6]``     hclk       0 to 2.5 ns    2.5 ns         south
 ``scan_in[7]``, ``scan_out[7]``     clk_rd     0 to 2.0 ns    2.0 ns         south
@@ -243,8 +245,11 @@ Ports                               Clock      Input delay    Output delay   Edg
 =================================== ========== ============== ============== ======
 
 ``rd_ready`` reaches the readout output stage without a register, so it
-has the least room inside the block (4.16 ns). The reset inputs are not
-timed to a clock. Their delay to every register is bounded at 8.0 ns.
+has the least room inside the block (4.16 ns). The release of
+``hresetn`` is timed against ``hclk`` at the address-phase capture
+registers, which take the pin itself, with recovery and removal checks.
+Its delay to its own synchroniser, and that of ``rst_smp_n`` and
+``rst_rd_n`` to theirs, is bounded at 8.0 ns and not timed to a clock.
 In ``func`` sign-off holds ``scan_en`` and ``test_mode`` at 0.
 
 In mode ``shift`` (``test_mode`` and ``scan_en`` held at 1) every port
@@ -266,8 +271,9 @@ the following rules.
    in any order.
 3. ``rst_smp_n`` and ``rst_rd_n`` can be released at any time.
    ``hresetn`` is released on an ``hclk`` edge, as AHB-Lite requires,
+   and reaches the pin within the 5.0 ns input budget of section 6,
    because the block captures an address phase in the first cycle after
-   the release with a register on the pin.
+   the release with registers on the pin.
 4. ``test_mode`` is raised only with the functional clocks stopped low and
    ``scan_clk`` low. It is lowered only with all three resets asserted and
    ``scan_clk`` low, and the resets are then released as above. The clock
@@ -308,7 +314,7 @@ segment that ends without a LAST word, which happens only after a reset.
 internal resets released. ``scan_en`` at 1 then shifts the eight chains,
 and at 0 the block captures on ``scan_clk``. No chain crosses a clock
 domain of mode ``func``, so in ``shift`` every chain runs on the one
-``scan_clk`` tree. The chains of run 24 are listed below. The 64 spare
+``scan_clk`` tree. The chains of run 27 are listed below. The 64 spare
 flip-flops are stitched into chains 0 to 5 by their place.
 
 ========= ============ =================================== ========
@@ -316,7 +322,7 @@ Chain     Clock (func) Ports                               Length
 ========= ============ =================================== ========
 0         ``clk_smp``  ``scan_in[0]``, ``scan_out[0]``     829
 1         ``clk_smp``  ``scan_in[1]``, ``scan_out[1]``     829
-2         ``clk_smp``  ``scan_in[2]``, ``scan_out[2]``     829
+2         ``clk_smp``  ``scan_in[2]``, ``scan_out[2]``     830
 3         ``clk_smp``  ``scan_in[3]``, ``scan_out[3]``     829
 4         ``clk_smp``  ``scan_in[4]``, ``scan_out[4]``     829
 5         ``clk_smp``  ``scan_in[5]``, ``scan_out[5]``     830
@@ -324,7 +330,7 @@ Chain     Clock (func) Ports                               Length
 7         ``clk_rd``   ``scan_in[7]``, ``scan_out[7]``     66
 ========= ============ =================================== ========
 
-The chains hold all 5,149 registers of run 24, the spare flip-flops
+The chains hold all 5,150 registers of run 27, the spare flip-flops
 included, and a shift simulation through every chain passed on its final
 netlist (``make scan-shift``).
 The chain lengths follow the register count and are given again by the
@@ -369,10 +375,11 @@ abstract LEF                     No antenna figures. Nets that cross the block's
                                  check passes. The chip should place an ``sg13g2_antennanp``
                                  diode beside each gate that a block output drives and beside
                                  each block input.
-clock figures                    From run 24's database at the slow corner, on the scaled
-                                 nominal extraction. Every SRAM clock pin is within 75 ps of
-                                 its scheduled offset, and the broadcast registers within
-                                 0.059 ns of the mean register arrival (Alehoof-ACQ Skew
-                                 Schedule, section 3). The fast-corner figures are measured
-                                 but not judged against the targets.
+clock figures                    From run 27's database at the slow corner, on the scaled
+                                 nominal extraction. Every SRAM clock pin is within 25 ps of
+                                 its scheduled offset. The broadcast registers stand up to
+                                 0.122 ns from the mean register arrival (target 0.1 ns) and
+                                 the latest register at 2.714 ns (target 2.7 ns), both open.
+                                 The fast-corner figures are measured but not judged against
+                                 the targets.
 ================================ ===============================================================

@@ -793,3 +793,7 @@ mux2_1         next state, selected by ``CTRL.ARM``       flag D
 a21oi_1        ``!(lost & hit_status | bit 2)``
 inv_1          bit 2 of the read data                     o21ai A1
 ============== ========================================== ===============
+
+This change was release 1.6, made on release 1.5. From release 1.7 the
+flag is part of ``rtl/`` and is synthesised with the rest of the block,
+so every spare cluster of release 1.7 is free.

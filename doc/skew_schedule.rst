@@ -88,6 +88,15 @@ is 2.348 ns (slow) and 1.039 ns (fast) and the bank clock pins arrive at
 1.279 to 1.421 ns (slow) and 0.563 to 0.625 ns (fast). The schedule
 holds the following offsets.
 
+Release 1.7 (run 27) was laid out again from RTL. On its final database
+the mean register arrival is 2.356 ns (slow), the bank and descriptor
+clock pins stand -1.025 to -0.977 ns from it, the registers spread
+0.577 ns, and the latest register arrives at 2.714 ns. The broadcast
+registers stand -0.056 to +0.122 ns from the mean, outside the target,
+because the eco stage hung late leaves on the write data tap nets. The
+insertion delay and the broadcast offset are open for release 1.7. The
+tables below give run 24's figures.
+
 ======================== ===== ========================================= =============== =================== ===================
 Sinks                    Count Paths served                              Target          Measured, slow      Measured, fast
 ======================== ===== ========================================= =============== =================== ===================
