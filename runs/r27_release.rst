@@ -132,8 +132,11 @@ estimate, and stood 0.358 ns after the mean once routed. From 0.15 ns the
 stage also hung 13 leaves on the write data tap nets, whose broadcast
 registers then arrived up to 0.122 ns from the mean. The last column is
 the committed flow (``6054fec``) and the release's database. Both misses
-are in ``signoff/pending``. The next step is to keep feeds off the tap
-nets and to feed a late leaf from the tree net above its repeaters.
+are in ``signoff/pending``. A fourth pass from 0.25 ns, with leaf nets
+and tap nets kept out of the feeds, found no other clock net within the
+400 um reach of the three late leaves (0.411 to 0.424 ns late) and was
+stopped there. The next fix must rebalance the tree above them, for
+example by taking the two repeaters off their leaf net.
 
 The layer-by-layer antenna check flags one net at a gate inside bank 6's
 outline (1341.9, 1129.7 um), with a ratio of 225 at Metal2 and a diode
