@@ -707,6 +707,126 @@ foreach group $groups {
     incr index
 }
 
+# ------------------------------------------------------------
+# Late leaves
+# ------------------------------------------------------------
+
+# A leaf cluster in a bank channel can hang on a long leg of the register
+# tree that the clock net repair has repeated. In run 27 three leaves of
+# bank 6's and 7's read data registers sat behind two repeaters on a
+# 780 um net, arrived 0.31 ns after the mean on the estimate and 0.43 ns
+# once routed, and no clock net nearby arrived early enough to take
+# them. Leaves that arrive more than late_window after the mean of the
+# register tree therefore leave it, in groups of at most eight within
+# late_size um, for a line off the spine with a driver of its own, as
+# the macro taps do. The repair stage and the eco stage then put delay
+# ahead of each driver until its registers arrive at the mean, and the
+# repeaters left without loads are removed.
+set late_window 0.2
+set late_size   300.0
+
+proc arrival {pin} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [$pin vertices] 0]
+    set times  {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ slow \S+ clk_smp \^ \(clock prop\)} [$path tag]]} {
+                lappend times [expr {[$path arrival] * 1e9}]
+            }
+        }
+        $paths finish
+    }
+    if {![llength $times]} {
+        error "cts: no clk_smp arrival at [get_full_name $pin]"
+    }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+# Buffers below a net, through buffers only, that drive registers
+proc leaf_drivers {net} {
+    set found   {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net     [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match sg13g2_buf_* [$master getName]]} {
+                if {[[$inst findITerm X] getNet] ne "NULL"} {
+                    lappend pending [[$inst findITerm X] getNet]
+                }
+            } elseif {[$master isSequential] && ![$master isBlock]} {
+                set driver [[$net getFirstOutput] getInst]
+                if {$driver ni $found} {
+                    lappend found $driver
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set_propagated_clock [get_clocks clk_smp]
+estimate_parasitics -placement
+set leaf_times {}
+set all_times  {}
+foreach leaf [leaf_drivers $register_net] {
+    set times {}
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]} {
+            lappend times [arrival [sta_pin $iterm]]
+        }
+    }
+    dict set leaf_times $leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend all_times {*}$times
+}
+set tree_mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+set late_leaves {}
+dict for {leaf time} $leaf_times {
+    if {$time - $tree_mean > $late_window} {
+        lappend late_leaves [list $leaf {*}[pin_xy [$leaf findITerm A]]]
+        puts [format "cts: leaf %s %+.3f ns from the register tree's mean" [$leaf getName] [expr {$time - $tree_mean}]]
+    }
+}
+
+set late_index 0
+foreach group [halve $late_leaves 8 $late_size] {
+    set name clk_smp_ltap_$late_index
+    lassign [centre $group] x y
+    set path   [list [list $spine_x $trunk_y] [list $spine_x $y] [list $x $y]]
+    set net    [add_buffer_line ${name}_trunk $trunk_cell $path $trunk_step $spine_net]
+    set output [add_buffer ${name}_driver $tap_cell [expr {$x + 2.0}] $y $net]
+    set removed 0
+    foreach item $group {
+        set input [[lindex $item 0] findITerm A]
+        set old   [$input getNet]
+        reconnect $input $output
+        # Drivers left with no load but the tree builder's dummy loads go
+        while {[$old getFirstOutput] ne "NULL"} {
+            set loads [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+            if {[llength [lmap inst $loads {expr {[string match clkload* [$inst getName]] ? [continue] : $inst}}]]} break
+            set driver [[$old getFirstOutput] getInst]
+            if {![regexp {^(wire|clkbuf_)} [$driver getName]]} break
+            set above [[$driver findITerm A] getNet]
+            foreach inst [concat $loads [list $driver]] {
+                delete_instance [$inst getName]
+                incr removed
+            }
+            delete_net [$old getName]
+            set old $above
+        }
+    }
+    puts [format "cts: late leaf tap %d at %.0f %.0f um, %d leaves, %d cells removed" \
+        $late_index $x $y [llength $group] $removed]
+    incr late_index
+}
+puts "cts: $late_index late leaf taps"
 foreach net [list $root_net $spine_net] {
     if {[fanout $net] > 8} {
         error "cts: trunk net [$net getName] drives [fanout $net] loads, more than 8"

@@ -125,8 +125,8 @@ proc fanout {net} {
 # Gated branches
 # ------------------------------------------------------------
 
-# The tree stage drives each clock gate and each write data tap from a
-# line off the trunk that arrives early. Delay cells go in ahead of each
+# The tree stage drives each clock gate, each write data tap and each
+# late leaf tap from a line off the trunk that arrives early. Delay cells go in ahead of each
 # gate or tap while its registers arrive early of the mean register
 # arrival by more than about half the smallest cell's delay, as at the
 # macro taps. One that arrives late has no earlier source and is
@@ -136,7 +136,7 @@ proc clock_input {inst} {
 }
 set gates {}
 foreach inst [$block getInsts] {
-    if {[string match *gcp* [[$inst getMaster] getName]] || [string match clk_smp_wtap_*_driver [$inst getName]]} {
+    if {[string match *gcp* [[$inst getMaster] getName]] || [regexp {^clk_smp_[wl]tap_\d+_driver$} [$inst getName]]} {
         set below [registers_below [[$inst getFirstOutput] getNet]]
         if {[llength $below]} {
             dict set gates [$inst getName] $below
@@ -185,11 +185,12 @@ for {set round 0} {$round < 16} {incr round} {
 }
 
 # A write data tap's registers stand within 0.1 ns of the mean (finding
-# B3), closer than the smallest delay cell's step, so each tap driver
-# then takes the size that brings its registers nearest the mean.
+# B3), closer than the smallest delay cell's step, so each tap driver,
+# and each late leaf tap driver with it, then takes the size that brings
+# its registers nearest the mean.
 set tap_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 dict for {name below} $gates {
-    if {![string match clk_smp_wtap_*_driver $name]} continue
+    if {![regexp {^clk_smp_[wl]tap_\d+_driver$} $name]} continue
     set errors {}
     foreach master $tap_sizes {
         replace_cell [get_cells $name] $master
@@ -466,7 +467,7 @@ set rule    [$block findNonDefaultRule clock_trunk]
 set trunks  0
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [regexp {^clk_smp_(root|south|spine|gates|[gw]?tap_\d+_trunk)} [[$driver getInst] getName]]} {
+    if {$driver ne "NULL" && [regexp {^clk_smp_(root|south|spine|gates|[gwl]?tap_\d+_trunk)} [[$driver getInst] getName]]} {
         $net setNonDefaultRule $rule
         incr trunks
     }

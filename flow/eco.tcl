@@ -277,6 +277,7 @@ if {$mode eq "func"} {
     # in if there is none) takes the master, and then the tap buffer the
     # size, that brings the tap's registers nearest the mean. A changed
     # master keeps the extracted wires, so the timer reads it as routed.
+    # The late leaf taps are trimmed the same way.
     proc tap_error {below} {
         set times [register_arrivals]
         set below [lmap register $below {expr {[dict exists $times $register] ? $register : [continue]}}]
@@ -295,7 +296,7 @@ if {$mode eq "func"} {
     }
     foreach driver [$block getInsts] {
         set name [$driver getName]
-        if {![string match clk_smp_wtap_*_driver $name]} continue
+        if {![regexp {^clk_smp_[wl]tap_\d+_driver$} $name]} continue
         set below  [registers_below [[$driver getFirstOutput] getNet]]
         set before [tap_error $below]
         set input  [[$driver findITerm A] getNet]
@@ -453,11 +454,10 @@ if {$mode eq "func"} {
     }
     # Any other register that the routed tree leaves far after the mean
     # has its leaf moved the same way, so that insertion delay and spread
-    # keep their limits. In run 27 bank 6's and 7's read data registers
-    # stood 0.43 ns after the mean, behind two repeaters of a long leaf.
-    # With a window of 0.25 ns the moves left them at 0.36 ns once routed,
-    # 13 ps over the insertion limit, so leaves move from 0.15 ns.
-    set spread_window 0.15
+    # keep their limits. The lines and taps of the tree stage are no feed,
+    # because their registers are balanced on them: in run 27 leaves hung
+    # on the write data taps moved the broadcast registers to 0.122 ns.
+    set spread_window 0.25
     dict for {name time} $times {
         if {$time - $mean > $spread_window && $name ni $broadcast} {
             dict lappend late_leaves [[[$block findInst $name] findITerm CLK] getNet] [expr {$time - $mean}]
@@ -468,7 +468,7 @@ if {$mode eq "func"} {
         foreach net [$block getNets] {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-            if {[fanout $net] >= 8} continue
+            if {[fanout $net] >= 8 || [string match clk_smp_* [[$driver getInst] getName]]} continue
             set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
             if {$load eq ""} continue
             set time [arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
