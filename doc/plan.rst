@@ -189,13 +189,17 @@ bank instances and their pins, before global placement.
    banks (about 100 um of wire), while the register ``write_word`` drives
    the four buffers of its bit through a tree that repair builds.
 3. The constant macro pins (``A_BM``, ``A_DLY`` and the BIST port) share
-   tie cells, up to eight pins each (the library's fanout limit), which
-   takes a pair from 414 tie cells to 53.
+   tie cells, up to eight pins each (the library's fanout limit). The
+   ``A_BIST_ADDR`` pins are the exception and keep a tie cell each, because
+   each carries up to 13.7 um2 of Metal2 inside the macro ahead of a
+   0.20 um2 gate, and neighbouring address pins joined on Metal2 would
+   break the kit's antenna rule for a gate without a diode. A pair then
+   goes from 414 tie cells to 69.
 
 The planned cells are fixed through global placement and scan stitching
 and then set free, so that repair and legalisation move them only where a
 cell is resized. The rows then hold about 70% of cells: 128 scan
-flip-flops of 16.8 um, 64 buffers and 53 tie cells take 2,400 um of the
+flip-flops of 16.8 um, 64 buffers and 69 tie cells take 2,430 um of the
 3,922 um of rows, and the steering, clock and repair cells take part of
 the rest.
 

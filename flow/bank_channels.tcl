@@ -196,7 +196,16 @@ foreach pair $pairs {
     # Every constant macro pin came with a tie cell of its own, over 400 to
     # a channel, which overflowed the strip. Up to eight pins of one value
     # (the library's fanout limit) now share one.
+    #
+    # The BIST address pins keep their own tie cells. Each one carries 8.6
+    # to 13.7 um2 of Metal2 inside the macro, and the kit allows 40 um2 on
+    # a 0.20 um2 gate that no diode joins. A shared tie net that joins
+    # neighbouring address pins on Metal2 at the pin edge adds all their
+    # Metal2 to the one gate among them that sits on Metal2, while the tie
+    # cell's diffusion may join only from Metal3 up. Bank 6's A_BIST_ADDR
+    # 2, 3 and 5 came to a ratio of 225 that way, 174 of it inside the macro.
     set tie_pins [dict create]
+    set ties {}
     foreach bank [list $lower $upper] {
         foreach iterm [$bank getITerms] {
             set net [$iterm getNet]
@@ -208,10 +217,14 @@ foreach pair $pairs {
             if {$master ni {sg13g2_tiehi sg13g2_tielo}} continue
             if {[llength [$net getITerms]] != 2} continue
             set box [$iterm getBBox]
-            dict lappend tie_pins $master [list $iterm [um [expr {([$box xMin] + [$box xMax]) / 2}]] $tie]
+            set x   [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+            if {[string match A_BIST_ADDR* [[$iterm getMTerm] getName]]} {
+                lappend ties [list $tie $x]
+                continue
+            }
+            dict lappend tie_pins $master [list $iterm $x $tie]
         }
     }
-    set ties {}
     set ties_removed 0
     dict for {master entries} $tie_pins {
         set entries [lsort -real -index 1 $entries]

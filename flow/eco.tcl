@@ -711,39 +711,6 @@ foreach corner {fast slow} {
 }
 puts "eco $mode: $delay_cells delay cells at remaining hold misses"
 
-# Antenna diodes at the SRAM clock pins
-# ------------------------------------------------------------
-
-# Each tap driver's net to the SRAM clock pins spans under 150 um, so the
-# route stage gives it no diode, but it also carries the macros' own
-# clock wiring behind the pin. In run 27 bank 6's and 7's net, with 104 um
-# of Metal2, broke the kit's rule for a net without a diode at Metal2
-# (ratio 225) in the layer-by-layer antenna check. A diode goes beside
-# each tap driver, where it joins the net from Metal1 up.
-set tap_diodes 0
-if {$mode eq "func"} {
-    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-    foreach driver [$block getInsts] {
-        if {![string match clk_smp_tap_*_driver [$driver getName]]} continue
-        set net [[$driver findITerm X] getNet]
-        set has_diode 0
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
-                set has_diode 1
-            }
-        }
-        if {$has_diode} continue
-        lassign [$driver getLocation] x y
-        set diode [odb::dbInst_create $block $diode_master [$driver getName]_diode]
-        $diode setLocation [expr {$x - 2 * $dbu}] $y
-        $diode setPlacementStatus PLACED
-        odb::dbITerm_connect [$diode findITerm A] $net
-        incr tap_diodes
-    }
-    global_connect
-}
-puts "eco $mode: $tap_diodes antenna diodes beside the SRAM clock tap drivers"
-
 detailed_placement
 check_placement -verbose
 

@@ -91,8 +91,11 @@ foreach inst [$block getInsts] {
 # in the full channel strip their diodes were legalised up to 220 um away
 # and added 68 fF to A_DOUT nets and 1.1 ns of slew to an A_ADDR net
 # (run 14). A diode that legalisation moves more than 60 um (the 40 um
-# halo in front of an SRAM pin and a row of the strip) is taken out again. Pins tied by a tie cell get none, since their short
-# wire ends on the tie cell's own diffusion.
+# halo in front of an SRAM pin and a row of the strip) is taken out again.
+# Pins tied by a tie cell get none. Their tie cells stand in the channel
+# row in front of them, and each BIST address pin has one of its own,
+# because its Metal2 inside the macro alone takes most of the Metal2 that
+# the kit allows ahead of its gate (flow/bank_channels.tcl).
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set dbu          [$block getDbUnitsPerMicron]
 set diodes       {}
