@@ -139,7 +139,10 @@ proc registers_below {net} {
             set inst   [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} $master]} {
-                lappend pending [[$inst findITerm X] getNet]
+                # The tree builder's dummy loads drive nothing
+                if {[[$inst findITerm X] getNet] ne "NULL"} {
+                    lappend pending [[$inst findITerm X] getNet]
+                }
             } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
                 lappend found [$inst getName]
             }
@@ -761,6 +764,22 @@ while {[check_antennas] > 0 && $antenna_rounds < 4} {
     detailed_route {*}$route_options
     incr antenna_rounds
 }
+
+# The router's check leaves out the Metal2 that an SRAM input carries
+# inside the macro (ANTENNAPARTIALMETALAREA, up to 13.9 um2 ahead of a
+# 0.20 um2 gate at A_ADDR[5], a ratio of 69.3 of the kit's 200). In run 28's
+# first trial bank 1's A_ADDR[0] net passed that check at 155 on Metal3
+# and came to 200 with the macro's share, its diode joined only from
+# Metal4. Diodes therefore go on every net within 36% of the limit, until
+# a round adds none.
+set margin_rounds 0
+while {$margin_rounds < 3} {
+    set cells [llength [$block getInsts]]
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 36 -diode_only
+    if {[llength [$block getInsts]] == $cells} break
+    detailed_route {*}$route_options
+    incr margin_rounds
+}
 set antenna_nets [check_antennas -report_file $reports/eco_${mode}_antennas.rpt]
 
 # ------------------------------------------------------------
@@ -801,6 +820,7 @@ puts $file [format "%-34s %12d"      "cells added"                     $cells_ad
 puts $file [format "%-34s %12d"      "delay cells at hold misses"      $delay_cells]
 puts $file [format "%-34s %12d"      "nets rerouted"                   $rerouted]
 puts $file [format "%-34s %12d"      "antenna rounds"                  $antenna_rounds]
+puts $file [format "%-34s %12d"      "antenna rounds at 36% margin"    $margin_rounds]
 puts $file [format "%-34s %12d"      "antenna nets"                    $antenna_nets]
 puts $file [format "%-34s %12d"      "router violations"               $violations]
 puts $file [format "%-34s %12d"      "unrouted signal nets"            $unrouted]
