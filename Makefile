@@ -263,7 +263,7 @@ clock-report-bad: $(CLOCK_DB)
 # 5 Routing, finishing, GDS and hand-off views
 # ------------------------------------------------------------
 
-.PHONY: route eco finish gds views check-gds-bad
+.PHONY: route eco fix finish gds views check-gds-bad
 
 HANDOFF        := $(OUT)/handoff
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -284,13 +284,16 @@ INPUTS_route    = $(OUT)/5_cts.odb flow/setup.tcl flow/route.tcl $(SDC_PARTS) $(
 SETTINGS_route  = THREADS=$(NUM_THREADS)
 INPUTS_eco      = $(OUT)/7_route.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl $(SDC_PARTS) $(SRAM_VIEWS)
 SETTINGS_eco    = THREADS=$(NUM_THREADS)
-INPUTS_finish   = $(OUT)/7_eco.odb flow/setup.tcl flow/finish.tcl $(SRAM_VIEWS)
+INPUTS_fix      = $(OUT)/7_eco.odb flow/setup.tcl flow/extract.tcl flow/fix.tcl $(SDC_PARTS) $(SRAM_VIEWS)
+SETTINGS_fix    = THREADS=$(NUM_THREADS)
+INPUTS_finish   = $(OUT)/7_fix.odb flow/setup.tcl flow/finish.tcl $(SRAM_VIEWS)
 INPUTS_gds      = $(OUT)/8_final.def flow/gds.py
 INPUTS_views    = $(OUT)/8_final.odb $(OUT)/8_final.v flow/views.tcl $(SDC_PARTS) $(SRAM_VIEWS)
 
 $(STAMPS)/route.sum:  $(OUT)/5_cts.odb $(SRAM_VIEWS)
 $(STAMPS)/eco.sum:    $(OUT)/7_route.odb $(SRAM_VIEWS)
-$(STAMPS)/finish.sum: $(OUT)/7_eco.odb $(SRAM_VIEWS)
+$(STAMPS)/fix.sum:    $(OUT)/7_eco.odb $(SRAM_VIEWS)
+$(STAMPS)/finish.sum: $(OUT)/7_fix.odb $(SRAM_VIEWS)
 $(STAMPS)/gds.sum:    $(OUT)/8_final.def
 $(STAMPS)/views.sum:  $(OUT)/8_final.odb $(OUT)/8_final.v $(SRAM_VIEWS)
 
@@ -324,6 +327,19 @@ $(OUT)/7_eco.odb: $(STAMPS)/eco.sum
 	    $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/7_eco_extract_final_shift.log
 	cat $(REPORTS)/eco_func.txt $(REPORTS)/eco_shift.txt $(REPORTS)/7_route_func_timing.txt \
 	    $(REPORTS)/7_eco_func_timing.txt $(REPORTS)/7_eco_shift_timing.txt
+
+# The pins that the eco stage's reroute left past a limit, repaired on its
+# final extraction in shift mode, then extracted and timed in both modes.
+fix: $(OUT)/7_fix.odb
+
+$(OUT)/7_fix.odb: $(STAMPS)/fix.sum
+	SDC_FILES=$(SHIFT_SDC) $(TIMED) $(REPORTS)/fix.time $(OPENROAD) flow/fix.tcl 2>&1 | tee $(LOGS)/7_fix.log
+	EXTRACT_DB=$(OUT)/7_fix.odb SPEF_PREFIX=$(OUT)/7_fix \
+	    $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/7_fix_extract_func.log
+	EXTRACT_DB=$(OUT)/7_fix.odb SPEF_PREFIX=$(OUT)/7_fix SDC_FILES=$(SHIFT_SDC) \
+	    $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/7_fix_extract_shift.log
+	cat $(REPORTS)/fix.txt $(REPORTS)/7_fix_func_timing.txt $(REPORTS)/7_fix_shift_timing.txt \
+	    $(REPORTS)/7_fix_func_sram_pins.txt
 
 ifeq ($(ECO),)
 finish: $(OUT)/8_final.odb

@@ -758,20 +758,29 @@ global_route -end_incremental -congestion_report_file $reports/eco_${mode}_conge
 set route_options [list -output_drc $reports/eco_${mode}_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_options
 
-set antenna_rounds 0
-while {[check_antennas] > 0 && $antenna_rounds < 4} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin [expr {$antenna_rounds < 2 ? 30 : 50}]
-    detailed_route {*}$route_options
-    incr antenna_rounds
-}
-
 # The router's check leaves out the Metal2 that an SRAM input carries
 # inside the macro (ANTENNAPARTIALMETALAREA, up to 13.9 um2 ahead of a
-# 0.20 um2 gate at A_ADDR[5], a ratio of 69.3 of the kit's 200). In run 28's
-# first trial bank 1's A_ADDR[0] net passed that check at 155 on Metal3
-# and came to 200 with the macro's share, its diode joined only from
-# Metal4. Diodes therefore go on every net within 36% of the limit, until
-# a round adds none.
+# 0.20 um2 gate at A_ADDR[5], a ratio of 69.3 of the kit's 200) and the
+# Metal1 of a cell's own input pin (0.69 at sg13g2_buf_2 A). Diodes
+# therefore go on every net whose cumulative ratio comes within 36% of
+# the limit, in at most three rounds until one adds none.
+#
+# The kit gives its metal layers a cumulative limit only, and
+# repair_antennas applies -ratio_margin to partial ratios alone, so the
+# margin is set by lowering each routing layer's limit to 128 for these
+# rounds. The kit's limits are put back before the final check and the
+# database is written.
+set tech       [ord::get_db_tech]
+set car_limits {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || ![$layer hasDefaultAntennaRule]} {
+        continue
+    }
+    set rule [$layer getDefaultAntennaRule]
+    dict set car_limits [$layer getName] [$rule getCAR]
+    $rule setCAR [expr {[$rule getCAR] * 0.64}]
+}
+
 set margin_rounds 0
 while {$margin_rounds < 3} {
     set cells [llength [$block getInsts]]
@@ -780,6 +789,19 @@ while {$margin_rounds < 3} {
     detailed_route {*}$route_options
     incr margin_rounds
 }
+
+dict for {name limit} $car_limits {
+    [[$tech findLayer $name] getDefaultAntennaRule] setCAR $limit
+}
+
+# Nets that the margin rounds' reroute left over the kit's limits
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 4} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin [expr {$antenna_rounds < 2 ? 30 : 50}]
+    detailed_route {*}$route_options
+    incr antenna_rounds
+}
+
 set antenna_nets [check_antennas -report_file $reports/eco_${mode}_antennas.rpt]
 
 # ------------------------------------------------------------

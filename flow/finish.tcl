@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 
-read_db $out_dir/7_eco.odb
+read_db $out_dir/7_fix.odb
 
 set block [ord::get_db_block]
 

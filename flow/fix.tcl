@@ -1,0 +1,249 @@
+# ============================================================
+# fix.tcl    Last repairs on the routed database
+# ============================================================
+
+# The eco stage repairs on parasitics extracted before its own reroute,
+# and the reroute can leave a pin just past a limit (run 28: a shift-mode
+# hold miss of 0.7 ps and an SRAM address pin at 0.736 ns of slew). This
+# stage reads the eco stage's final extraction in shift mode, where
+# every path is timed, and changes only the pins that miss.
+source flow/setup.tcl
+
+read_db $out_dir/7_eco.odb
+set ::clock_tree_built 1
+read_constraints $sdc_files
+source $platform/setRC.tcl
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set reports $out_dir/reports
+set started [clock seconds]
+
+read_spef -corner slow $out_dir/7_eco_slow.spef
+read_spef -corner fast $out_dir/7_eco_fast.spef
+
+set hold_before [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
+puts [format "fix: before, shift hold %.3f ns" $hold_before]
+
+# ------------------------------------------------------------
+# Bookkeeping
+# ------------------------------------------------------------
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+set pins_before  [dict create]
+set cells_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_state $inst]
+}
+
+global_route -start_incremental
+
+# ------------------------------------------------------------
+# Pins that miss
+# ------------------------------------------------------------
+
+# Every miss is read before the first change, because the timer's paths
+# go stale once a buffer is in.
+set slew_limit  0.5952
+set hold_margin 0.02
+set slow_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set name [[$iterm getMTerm] getName]
+        if {[regexp {^A_(BIST_)?CLK$} $name]} continue
+        set slew [get_property [get_pins [$inst getName]/$name] slew_max]
+        if {$slew > $slew_limit} {
+            lappend slow_pins [list $inst $iterm $slew]
+        }
+    }
+}
+set hold_pins {}
+foreach corner {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
+                          -endpoint_path_count 1 -slack_max $hold_margin] {
+        # A path end is read before any other query, which frees it
+        set pin   [$path_end pin]
+        set slack [expr {[$path_end slack] * 1e9}]
+        set name  [get_full_name $pin]
+        if {[dict exists $hold_pins $name] || [sta::sta_to_db_pin $pin] eq "NULL"} continue
+        if {[get_property $pin slack_max] < 1.0} continue
+        dict set hold_pins $name [list [sta::sta_to_db_pin $pin] $slack $corner]
+    }
+}
+
+# ------------------------------------------------------------
+# SRAM input slew
+# ------------------------------------------------------------
+
+# A pin over the kit's limit gets a buffer in the channel in front of it,
+# 42 um off the macro edge, as in the eco stage.
+set pin_buffers 0
+foreach entry $slow_pins {
+    lassign $entry inst iterm slew
+    set name [[$iterm getMTerm] getName]
+    set net  [[$iterm getNet] getName]
+    unset_dont_touch [get_nets $net]
+    set box  [$iterm getBBox]
+    set edge [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    if {[$box yMin] - [$edge yMin] < [$edge yMax] - [$box yMax]} {
+        set y [expr {[$edge yMin] / double($dbu) - 42.0}]
+    } else {
+        set y [expr {[$edge yMax] / double($dbu) + 42.0}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net] -load_pins [get_pins [$inst getName]/$name] \
+        -location [list $x $y] -buffer_name fix_macro_$pin_buffers -net_name fix_macro_net_$pin_buffers
+    puts [format "fix: %s/%s %.3f ns, buffer at %.1f %.1f um" [$inst getName] $name $slew $x $y]
+    incr pin_buffers
+}
+
+# ------------------------------------------------------------
+# Hold
+# ------------------------------------------------------------
+
+# A register pin within hold_margin of a miss gets one delay cell, which
+# adds about 0.15 ns at the fast corner, where its setup slack can pay.
+set delay_cells 0
+dict for {name entry} $hold_pins {
+    lassign $entry iterm slack corner
+    puts [format "fix: hold %s %+.4f ns (%s)" $name $slack $corner]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets [[$iterm getNet] getName]] \
+        -load_pins [get_pins $name] -buffer_name fix_hold_$delay_cells -net_name fix_hold_net_$delay_cells
+    incr delay_cells
+}
+puts "fix: $pin_buffers buffers at SRAM pins, $delay_cells delay cells at hold misses"
+
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------
+# Reroute
+# ------------------------------------------------------------
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set changed $name $net
+    }
+}
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set rerouted [dict size $changed]
+puts "fix: $rerouted nets to reroute"
+
+global_route -end_incremental -congestion_report_file $reports/fix_congestion.rpt
+
+set route_options [list -output_drc $reports/fix_drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_options
+
+# The eco stage's antenna margin on the cumulative limits, then the
+# kit's limits
+set tech       [ord::get_db_tech]
+set car_limits {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || ![$layer hasDefaultAntennaRule]} continue
+    set rule [$layer getDefaultAntennaRule]
+    dict set car_limits [$layer getName] [$rule getCAR]
+    $rule setCAR [expr {[$rule getCAR] * 0.64}]
+}
+set margin_rounds 0
+while {$margin_rounds < 3} {
+    set cells [llength [$block getInsts]]
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 36 -diode_only
+    if {[llength [$block getInsts]] == $cells} break
+    detailed_route {*}$route_options
+    incr margin_rounds
+}
+dict for {name limit} $car_limits {
+    [[$tech findLayer $name] getDefaultAntennaRule] setCAR $limit
+}
+
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 4} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    detailed_route {*}$route_options
+    incr antenna_rounds
+}
+set antenna_nets [check_antennas -report_file $reports/fix_antennas.rpt]
+
+# ------------------------------------------------------------
+# Results
+# ------------------------------------------------------------
+
+set violations 0
+set drc_file [open $reports/fix_drc.rpt]
+foreach line [split [read $drc_file] \n] {
+    if {[string match "violation type*" $line]} {
+        incr violations
+    }
+}
+close $drc_file
+
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+
+set clean [expr {$violations == 0 && $antenna_nets == 0 && $unrouted == 0}]
+write_db $out_dir/[expr {$clean ? "7_fix.odb" : "7_fix_unclean.odb"}]
+
+set file [open $reports/fix.txt w]
+puts $file [format "%-34s %12.3f ns" "shift hold WNS, before"          $hold_before]
+puts $file [format "%-34s %12d"      "buffers at SRAM pins"            $pin_buffers]
+puts $file [format "%-34s %12d"      "delay cells at hold misses"      $delay_cells]
+puts $file [format "%-34s %12d"      "nets rerouted"                   $rerouted]
+puts $file [format "%-34s %12d"      "antenna rounds at 36% margin"    $margin_rounds]
+puts $file [format "%-34s %12d"      "antenna rounds"                  $antenna_rounds]
+puts $file [format "%-34s %12d"      "antenna nets"                    $antenna_nets]
+puts $file [format "%-34s %12d"      "router violations"               $violations]
+puts $file [format "%-34s %12d"      "unrouted signal nets"            $unrouted]
+puts $file [format "%-34s %12.1f min" "stage" [expr {([clock seconds] - $started) / 60.0}]]
+close $file
+
+if {!$clean} {
+    puts "fix: $violations router violations, $antenna_nets antenna nets, $unrouted unrouted nets"
+    exit 1
+}
