@@ -63,8 +63,8 @@ global_route -start_incremental
 # Pins that miss
 # ------------------------------------------------------------
 
-# Every miss is read before the first change, because the timer's paths
-# go stale once a buffer is in.
+# The SRAM pins are read before the first change, and the hold misses
+# after the scan clock delays below, which move them.
 set slew_limit  0.5952
 set hold_margin 0.02
 set slow_pins {}
@@ -80,6 +80,104 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# ------------------------------------------------------------
+# Shift-mode clock balance
+# ------------------------------------------------------------
+
+# In shift mode scan_clk reaches the three trees through the muxes' A1
+# pins, and the clk_smp tree is about 2 ns deeper than the other two.
+# Sign-off holds every port register within 1.2 ns of the mean register
+# arrival. In run 28's first build two buffers on scan_clk's branch to
+# the clk_smp mux made that tree 0.49 ns later in shift mode, and the
+# clk_rd registers stood 1.31 ns before the mean. A mux whose registers
+# arrive more than mux_window before the mean gets delay cells ahead of
+# its A1 pin, which only shift mode uses, so that they stand about
+# mux_target before it. A later hclk or clk_rd tree also helps the
+# shift-mode hold of the crossings into clk_smp.
+set mux_window 0.6
+set mux_target 0.45
+set mux_delays {
+    0.62 sg13g2_dlygate4sd3_1
+    0.33 sg13g2_dlygate4sd1_1
+    0.13 sg13g2_buf_1
+}
+
+proc arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set times  {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ slow \S+ scan_clk \^ \(clock prop\)} [$path tag]]} {
+                lappend times [expr {[$path arrival] * 1e9}]
+            }
+        }
+        $paths finish
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+proc clock_mux_above {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set above [$driver getInst]
+        if {[string match *mux2* [[$above getMaster] getName]]} {
+            return $above
+        }
+        set net [[$above findITerm [expr {[string match *gcp* [[$above getMaster] getName]] ? "CLK" : "A"}]] getNet]
+    }
+    return ""
+}
+
+sta::worst_slack_cmd max
+set all_times {}
+set mux_times {}
+foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] || [string match *gcp* [[$inst getMaster] getName]]} continue
+    set time [arrival $pin]
+    set mux  [clock_mux_above $inst]
+    if {$time eq "" || $mux eq ""} continue
+    lappend all_times $time
+    dict lappend mux_times [$mux getName] $time
+}
+if {![llength $all_times]} {
+    error "fix: no register has a scan_clk arrival"
+}
+set all_mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+set mux_cells 0
+dict for {name times} $mux_times {
+    set early [expr {$all_mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+    set added {}
+    if {$early > $mux_window} {
+        set short [expr {$early - $mux_target}]
+        foreach {delay cell} $mux_delays {
+            while {$short >= $delay - 0.05} {
+                set mux [$block findInst $name]
+                lassign [$mux getLocation] x y
+                insert_buffer -buffer_cell $cell -net [get_nets [[[$mux findITerm A1] getNet] getName]] \
+                    -load_pins [get_pins $name/A1] -location [list [expr {double($x) / $dbu - 6.0}] [expr {double($y) / $dbu}]] \
+                    -buffer_name fix_scan_delay_$mux_cells -net_name fix_scan_delay_net_$mux_cells
+                lappend added $cell
+                incr mux_cells
+                set short [expr {$short - $delay}]
+            }
+        }
+    }
+    puts [format "fix: %-24s %4d registers, %.3f ns before the mean of %.3f ns%s" $name [llength $times] $early $all_mean \
+        [expr {[llength $added] ? ", [join $added { and }] added" : ""}]]
+}
+
+# ------------------------------------------------------------
+# Hold misses
+# ------------------------------------------------------------
+
 set hold_pins {}
 foreach corner {fast slow} {
     foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
@@ -134,7 +232,7 @@ dict for {name entry} $hold_pins {
         -load_pins [get_pins $name] -buffer_name fix_hold_$delay_cells -net_name fix_hold_net_$delay_cells
     incr delay_cells
 }
-puts "fix: $pin_buffers buffers at SRAM pins, $delay_cells delay cells at hold misses"
+puts "fix: $pin_buffers buffers at SRAM pins, $mux_cells delay cells at the scan clock muxes, $delay_cells delay cells at hold misses"
 
 detailed_placement
 check_placement -verbose
@@ -233,6 +331,7 @@ write_db $out_dir/[expr {$clean ? "7_fix.odb" : "7_fix_unclean.odb"}]
 set file [open $reports/fix.txt w]
 puts $file [format "%-34s %12.3f ns" "shift hold WNS, before"          $hold_before]
 puts $file [format "%-34s %12d"      "buffers at SRAM pins"            $pin_buffers]
+puts $file [format "%-34s %12d"      "delay cells at scan clock muxes" $mux_cells]
 puts $file [format "%-34s %12d"      "delay cells at hold misses"      $delay_cells]
 puts $file [format "%-34s %12d"      "nets rerouted"                   $rerouted]
 puts $file [format "%-34s %12d"      "antenna rounds at 36% margin"    $margin_rounds]
