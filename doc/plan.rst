@@ -543,7 +543,19 @@ from run 21). The
 ``shift`` pass repairs hold with every register on ``scan_clk``, where the
 crossings between the functional clocks become timed paths. Hold is
 repaired with 0.05 ns in hand, because rerouted nets read worse than
-their estimates.
+their estimates. Both passes end with antenna rounds at 64% of the kit's
+cumulative limits, because the router's check leaves out the Metal2
+inside the SRAM pins (up to a ratio of 69 of the 200 allowed) and the
+Metal1 of a cell's own input pin.
+
+The ``fix`` stage then reads the eco stage's final extraction in
+``shift`` mode and changes only the pins that the eco stage's reroute left
+past a limit. It puts delay cells ahead of the ``A1`` pin of a clock mux
+whose registers arrive more than 0.6 ns before the mean register arrival
+in ``shift`` mode, where sign-off holds the port registers within 1.2 ns
+of it. It gives a buffer to an SRAM input over the kit's slew limit and a
+delay cell to a register pin within 0.02 ns of a hold miss, and routes
+the changed nets again with the same antenna rounds.
 
 The stages time ``scan_en`` as a free input, so that repair gives it a
 buffer tree and hold repair covers the scan paths of shift mode too. Its

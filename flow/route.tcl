@@ -83,10 +83,10 @@ foreach inst [$block getInsts] {
 # Antenna diodes at the SRAM pins
 # ------------------------------------------------------------
 
-# The SRAM LEFs carry no antenna figures, so the router's check sees
-# neither the gate behind an SRAM input nor the SRAM output that drives a
-# register. One diode goes beside each such pin and each such gate of a
-# net longer than 150 um. Shorter nets, the channel's read data and write
+# The router's check reads the SRAM pins' gate areas from the LEF but
+# not the Metal2 that each input pin carries inside the macro. One diode
+# goes beside each SRAM input pin, and beside each register gate on an
+# SRAM output, of a net longer than 150 um. Shorter nets, the channel's read data and write
 # buffer nets among them, join their driver within Metal2 and get none:
 # in the full channel strip their diodes were legalised up to 220 um away
 # and added 68 fF to A_DOUT nets and 1.1 ns of slew to an A_ADDR net
