@@ -19,13 +19,13 @@ are reached over AHB-Lite at the north edge, and scan uses the south
 edge. The behaviour at the ports and registers is defined in the
 interface description.
 
-The figures in this document come from run 27
-(``runs/r27_release.rst``), which builds release 1.7 with 32 clusters of
-spare cells. The views committed under ``views/`` are run 27's. Sign-off
-of run 27 gives setup +0.136 ns and hold +0.087 ns over both modes and
-corners, and 64.68 mW at the typical corner. Release 1.7 is not signed
-off: the ``clk_smp`` insertion delay and the broadcast registers' offset
-miss their targets by 14 ps and 22 ps (section 11).
+The figures in this document come from run 28
+(``runs/r28_release.rst``, flow at ``dd54e07``), which builds release 1.7
+with 32 clusters of spare cells. The views committed under ``views/``
+are run 28's. Sign-off of run 28 gives setup +0.138 ns and hold
++0.068 ns over both modes and corners, and 66.30 mW at the typical
+corner. Release 1.7 is not signed off: the ``clk_smp`` insertion delay
+misses its target by 34 ps (section 11).
 
 2 Hand-off views
 ================
@@ -66,37 +66,33 @@ can be read with the netlist, the SPEF and the kit's Liberty alone.
 OpenSTA, one session per corner and mode, and fails on a negative slack,
 a slack that is not computed or a file that can't be read. With the
 period of ``clk_smp`` cut to 4 ns in a copy of the ``func`` SDC it must
-fail with a negative setup slack (``make views-read-bad``, -4.374 ns in
-run 27). On the views of run 27 the read gave the slacks below.
-Sign-off of the same database gave +3.086 ns for ``func`` setup at the
-fast corner, +27.304 ns for ``shift`` setup and +0.087 ns for ``shift``
+fail with a negative setup slack (``make views-read-bad``, -4.372 ns in
+run 28). On the views of run 28 the read gave the slacks below.
+Sign-off of the same database gave +3.065 ns for ``func`` setup at the
+fast corner, +27.330 ns for ``shift`` setup and +0.068 ns for ``shift``
 hold at the fast corner, and the same figures elsewhere.
 
 ======= ====== ============ ==========
 Mode    Corner Setup ns     Hold ns
 ======= ====== ============ ==========
-func    slow   +0.136       +0.188
-func    fast   +2.366       +0.088
-shift   slow   +25.269      +0.188
-shift   fast   +27.282      +0.088
+func    slow   +0.138       +0.243
+func    fast   +2.373       +0.068
+shift   slow   +25.316      +0.243
+shift   fast   +27.332      +0.068
 ======= ====== ============ ==========
 
 A read of the views differs from these figures only where a port budget
 sets them. The port budgets are given against the mean clock arrival
 through a register at that mean, named as the reference pin of
 ``set_input_delay`` and ``set_output_delay``. The written SDC names the
-registers found at the slow corner. At the fast corner the ``shift``
-reference (``u_read_sequencer.next_stamp[30]``) arrives 9 ps after the
-register that sign-off finds at the fast corner's mean
-(``u_bank_array.bank_word[5][56]``). In ``func`` the ``clk_smp``
-reference (``u_capture.pre_left[6]``) arrives 17 ps after sign-off's
-(``u_capture.held_stamp[15]``), and the ``hclk`` and ``clk_rd``
-references lie within 2 ps of sign-off's. An integrator who reads the
-SDC at the fast corner thus sees the port budgets up to 17 ps tighter or
-looser than sign-off did. The output hold of ``rd_data[27]`` to
-``scan_out[7]`` in ``shift``, +0.070 ns in sign-off, is 9 ps tighter
-when read so, which puts it below the worst hold inside the block
-(+0.066 ns).
+registers found at the slow corner: ``u_read_sequencer.next_stamp[1]``
+for ``clk_smp``, ``u_ahb_slave.settle[0]`` for ``hclk`` and
+``u_output_fifo.last_toggle`` for ``clk_rd`` in ``func``, and
+``u_bank_array.bank_word[5][41]`` in ``shift`` (run 28). At the fast
+corner sign-off finds its own register at that corner's mean, so an
+integrator who reads the SDC at the fast corner sees the port budgets a
+few ps tighter or looser than sign-off did. That difference was not
+measured for run 28. The table above gives the read of the views itself.
 
 The LEF and the four Liberty files are also committed under ``views/``,
 each headed by a line that names its generator. Sign-off (check
@@ -115,7 +111,7 @@ Metal-Only Changes.
 ======
 
 Signal pins lie on the edges below. Positions are in die coordinates, as
-placed in run 27 (the same as in runs 11, 16, 17 and 19 to 24). The pin placer
+placed in run 28 (the same as in runs 11, 16, 17, 19 to 24 and 27). The pin placer
 keeps each group within its region of the floorplan, so a later run can
 move a pin within that region.
 
@@ -156,15 +152,15 @@ straps are left unconnected.
 
 The statement of work allows 3% of static drop on each rail, and the
 drops of the chip grid and the block grid add. The block's own share,
-measured by sign-off in run 27 at the workload run's power (64.68 mW at
+measured by sign-off in run 28 at the workload run's power (66.30 mW at
 the typical corner), is given below together with what remains for the
 chip up to the block's pins.
 
 ====== ================== ===================== =====================
 Rail   Block drop         Limit                 Left for the chip
 ====== ================== ===================== =====================
-VDD    0.198% (2.38 mV)   3% (36 mV at 1.2 V)   2.80% (33.62 mV)
-VSS    0.230% (2.76 mV)   3% (36 mV at 1.2 V)   2.77% (33.24 mV)
+VDD    0.219% (2.63 mV)   3% (36 mV at 1.2 V)   2.78% (33.37 mV)
+VSS    0.220% (2.64 mV)   3% (36 mV at 1.2 V)   2.78% (33.36 mV)
 ====== ================== ===================== =====================
 
 These drop and power figures are estimates (section 11).
@@ -314,7 +310,7 @@ segment that ends without a LAST word, which happens only after a reset.
 internal resets released. ``scan_en`` at 1 then shifts the eight chains,
 and at 0 the block captures on ``scan_clk``. No chain crosses a clock
 domain of mode ``func``, so in ``shift`` every chain runs on the one
-``scan_clk`` tree. The chains of run 27 are listed below. The 64 spare
+``scan_clk`` tree. The chains of run 28 are listed below. The 64 spare
 flip-flops are stitched into chains 0 to 5 by their place.
 
 ========= ============ =================================== ========
@@ -330,7 +326,7 @@ Chain     Clock (func) Ports                               Length
 7         ``clk_rd``   ``scan_in[7]``, ``scan_out[7]``     66
 ========= ============ =================================== ========
 
-The chains hold all 5,150 registers of run 27, the spare flip-flops
+The chains hold all 5,150 registers of run 28, the spare flip-flops
 included, and a shift simulation through every chain passed on its final
 netlist (``make scan-shift``).
 The chain lengths follow the register count and are given again by the
@@ -375,11 +371,11 @@ abstract LEF                     No antenna figures. Nets that cross the block's
                                  check passes. The chip should place an ``sg13g2_antennanp``
                                  diode beside each gate that a block output drives and beside
                                  each block input.
-clock figures                    From run 27's database at the slow corner, on the scaled
+clock figures                    From run 28's database at the slow corner, on the scaled
                                  nominal extraction. Every SRAM clock pin is within 25 ps of
-                                 its scheduled offset. The broadcast registers stand up to
-                                 0.122 ns from the mean register arrival (target 0.1 ns) and
-                                 the latest register at 2.714 ns (target 2.7 ns), both open.
+                                 its scheduled offset, and the broadcast registers stand within
+                                 0.073 ns of the mean register arrival. The latest register
+                                 arrives at 2.734 ns against the 2.7 ns target, which is open.
                                  The fast-corner figures are measured but not judged against
                                  the targets.
 ================================ ===============================================================

@@ -44,7 +44,17 @@ whose branch points near them lie across bank 0 or far to the east,
 they arrived up to 0.13 to 0.18 ns after the mean once routed in runs
 15 to 17.
 
-Trunk nets, the gate lines and write data lines included, carry a
+A leaf of the register tree that arrives more than 0.2 ns after the
+tree's mean on the placement estimate leaves the tree as well. Such
+leaves are grouped by at most eight within 300 um, and each group is
+reached by a line of ``sg13g2_buf_16`` repeaters off the spine, as a
+macro tap is, and driven by an ``sg13g2_buf_8`` (``clk_smp_ltap_N``).
+Repeaters of the old leg that are left without loads are removed. In
+run 27 three leaves of bank 6's and 7's read data registers hung behind
+two repeaters of a 780 um leg and arrived 0.43 ns after the mean once
+routed.
+
+Trunk nets, the gate lines, write data lines and late leaf lines included, carry a
 non-default rule of double width and spacing on Metal5 and TopMetal1.
 Every clock net is estimated as Metal5 wire, although the router may take clock nets on any layer
 from Metal1 to TopMetal1.
@@ -52,17 +62,18 @@ from Metal1 to TopMetal1.
 The tree builder does not honour latency set on pins, so the macro clock
 pins and the clock gates are disconnected before the register tree is
 built and joined to their taps and lines afterwards. Delay cells then go
-in ahead of each tap driver, and ahead of each clock gate and write data
-tap buffer, while the sinks behind it arrive early of their target: a
-macro tap's target is the mean register arrival plus the macro offset,
-and a gate's or write data tap's is the mean itself. Each write data
-tap buffer then takes the size, from ``sg13g2_buf_2`` to
+in ahead of each tap driver, and ahead of each clock gate, write data
+tap buffer and late leaf driver, while the sinks behind it arrive early
+of their target: a macro tap's target is the mean register arrival plus
+the macro offset, and that of a gate or of a write data or late leaf tap
+is the mean itself. Each write data tap buffer and late leaf driver then
+takes the size, from ``sg13g2_buf_2`` to
 ``sg13g2_buf_16``, that brings its registers nearest the mean, a step
 finer than the smallest delay cell. The routed leaf nets move the mean
 by about 0.3 ns more than the trunks and lines, so the eco stage trims
 taps and gates again on the extracted layout: a delay cell is added,
 changed or taken out where that leaves the smaller error. The write data
-taps are trimmed there by measurement, since a delay cell's delay ahead
+and late leaf taps are trimmed there by measurement, since a delay cell's delay ahead
 of a large tap buffer differs from the table's: the cell next ahead of
 the tap buffer takes, of five masters, the one whose registers come
 nearest the mean, and the tap buffer is then sized again. ``hclk``
@@ -88,14 +99,14 @@ is 2.348 ns (slow) and 1.039 ns (fast) and the bank clock pins arrive at
 1.279 to 1.421 ns (slow) and 0.563 to 0.625 ns (fast). The schedule
 holds the following offsets.
 
-Release 1.7 (run 27) was laid out again from RTL. On its final database
-the mean register arrival is 2.356 ns (slow), the bank and descriptor
-clock pins stand -1.025 to -0.977 ns from it, the registers spread
-0.577 ns, and the latest register arrives at 2.714 ns. The broadcast
-registers stand -0.056 to +0.122 ns from the mean, outside the target,
-because the eco stage hung late leaves on the write data tap nets. The
-insertion delay and the broadcast offset are open for release 1.7. The
-tables below give run 24's figures.
+Release 1.7 was laid out again in run 28 (``runs/r28_release.rst``,
+flow at ``dd54e07``). On its final database the mean register arrival is
+2.452 ns (slow) and 1.093 ns (fast). The bank and descriptor clock pins
+stand -1.025 to -1.002 ns from the mean (slow), the broadcast registers
+-0.073 to +0.036 ns, and the registers spread 0.446 ns. The latest
+register, ``u_bank_array.bank_word[7][49]``, arrives at 2.734 ns, so the
+insertion delay misses its target by 34 ps and stays open for release
+1.7 (section 3). The tables below give run 24's figures.
 
 ======================== ===== ========================================= =============== =================== ===================
 Sinks                    Count Paths served                              Target          Measured, slow      Measured, fast
@@ -136,16 +147,24 @@ NCO phase accumulator             32    -0.060 to +0.040 ns  -0.043 to +0.047 ns
 3 Insertion delay and spread
 ============================
 
-The limits on the tree as a whole are given below (run 24, final
-database, slow corner).
+The limits on the tree as a whole are given below (final databases of
+runs 24 and 28, slow corner).
 
-=============================================== ============ ============
-Figure                                          Limit        Measured
-=============================================== ============ ============
-insertion delay, every ``clk_smp`` sink         2.7 ns       2.632 ns
-registers without an offset, latest - earliest  0.6 ns       0.467 ns
-mean register arrival                           none         2.348 ns
-=============================================== ============ ============
+=============================================== ============ ============ ============
+Figure                                          Limit        Run 24       Run 28
+=============================================== ============ ============ ============
+insertion delay, every ``clk_smp`` sink         2.7 ns       2.632 ns     2.734 ns
+registers without an offset, latest - earliest  0.6 ns       0.467 ns     0.446 ns
+mean register arrival                           none         2.348 ns     2.452 ns
+=============================================== ============ ============ ============
+
+In run 28 the latest register, ``u_bank_array.bank_word[7][49]``, hangs
+on a leaf in the channel of banks 6 and 7 whose leg runs 580 um north
+from ``clkbuf_6_53_0`` at 1738, 871 um. In the build without the antenna
+rounds at 64% of the limits it stood at 2.673 ns, 0.24 ns after the
+mean. Those rounds come after the eco stage's clock trims and leaf move,
+and they and their reroute moved it to 2.724 ns, and the fix stage to
+2.734 ns, 0.28 ns after the mean. No stage moves a leaf after them.
 
 The plan put the mean register arrival at 2.2 ns. The routed mean lies
 148 ps above it and leaves 68 ps of the insertion budget. In run 17,
@@ -162,7 +181,10 @@ fanout limit of 8; a move that leaves the register further from the
 mean is undone unless its old net has since filled. On the extracted
 layout the eco stage moves each write broadcast register more than
 0.07 ns from the mean to a leaf within 200 um whose registers arrive
-nearer the mean, where one has room.
+nearer the mean, where one has room. A leaf whose registers still stand
+more than 0.25 ns after the mean there has its driver moved to an
+earlier clock net within 400 um. The lines and taps of the tree stage
+are never such a feed, since their own registers are balanced on them.
 
 4 Paths at the macros
 =====================
