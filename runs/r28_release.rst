@@ -125,9 +125,13 @@ Results
 =======
 
 ``signoff run --record`` at ``dd54e07`` passed 29 checks and failed
-``rebuilt`` alone, since ``views/`` still held run 27's views, which the
-commit that records this run replaces. ``--release`` has not been run on
-this build. Every own script and its bad case passed except the clock
+``rebuilt`` alone, since ``views/`` still held run 27's views.
+``f591374`` takes run 28's views and figures, and ``signoff run
+--release`` at that commit on the same build gave::
+
+    SIGNOFF PASS alehoof_acq: 31 passed; not applicable: lock, frozen, levels
+
+Every own script and its bad case passed except the clock
 report::
 
     insertion delay, max, ns                  2.734     <= 2.7  FAIL

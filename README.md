@@ -12,7 +12,7 @@ The picture shows the routed layout of release 1.7 (run 28, `runs/r28_release.rs
 
 ## Targets
 
-Release 1.7 is not signed off. `signoff run` passes every check that it makes on run 28's layout (`signoff run --record` at `dd54e07` on run 28's build passed 29 checks and failed `rebuilt` alone, on the views of run 27 that this commit replaces), but the `clk_smp` insertion delay, measured by the project's own clock report, is 2.734 ns against 2.7 and stands open in `signoff/pending`. Every other target below is met, the broadcast registers' offset and the layer-by-layer antenna check among them. The figures are run 28's (`runs/r28_release.rst`), from a clean checkout built from an empty build at `7979a1f`, with the eco stage and everything after it run again at `dd54e07` on the same routed database, and recorded at `dd54e07` (`signoff run --record` and `make own-checks`).
+Release 1.7 is not signed off. `signoff run` passes every check that it makes on run 28's layout (`--release` at `f591374` on run 28's build gave **SIGNOFF PASS**, 31 checks), but the `clk_smp` insertion delay, measured by the project's own clock report, is 2.734 ns against 2.7 and stands open in `signoff/pending`. Every other target below is met, the broadcast registers' offset and the layer-by-layer antenna check among them. The figures are run 28's (`runs/r28_release.rst`), from a clean checkout built from an empty build at `7979a1f`, with the eco stage and everything after it run again at `dd54e07` on the same routed database, and recorded at `dd54e07` (`signoff run --record` and `make own-checks`).
 
 | Target | Limit | Measured | Run (commit) | Source |
 |---|---|---|---|---|
@@ -36,7 +36,7 @@ Release 1.7 is not signed off. `signoff run` passes every check that it makes on
 | hand-off netlist, SPEF and plain SDC read alone in OpenSTA | not negative | met: `func` setup +0.138 ns (slow), hold +0.068 ns (fast), `shift` hold +0.068 ns (fast) | 28 (`dd54e07`) | `make views-read` |
 | RTL against the final netlist | every register paired | passed, 258 of 17,870 compare points on 20,000 random cycles (see Status) | 28 (`dd54e07`) | `signoff run` (rtl) |
 | antenna ratios layer by layer in the GDS | the kit's rules, a diode counted only where it is already joined | 0 markers (884 diodes) | 28 (`dd54e07`) | `make antenna-strict` |
-| sign-off in both modes at both corners | SIGNOFF PASS | **not run with `--release` for run 28**: `signoff run --record` at `dd54e07` passed 29 checks (`lvs`, `faults`, `rtl` and `drc` among them; `lock` not applicable in the clean checkout) and failed `rebuilt` alone, on run 27's views, which the next commit replaces | 28 (`dd54e07`) | `signoff run` |
+| sign-off in both modes at both corners | SIGNOFF PASS | SIGNOFF PASS with `--release` at `f591374` (31 checks passed, `drc`, `lvs`, `faults` and `record` among them; `lock` not applicable in the clean checkout) | 28 (`dd54e07`) | `signoff run` |
 
 ## Build and test
 
@@ -77,7 +77,7 @@ Synthesis gives 31,521 logic cells (5,086 registers) against the planned 31,000.
 
 ## Releases
 
-Release 1.7 is the work at `dd54e07` and after, laid out by run 28 (`runs/r28_release.rst`), and it is not signed off and not tagged. `signoff run signoff/alehoof_acq.toml --record` at `dd54e07` on run 28's build passed 29 checks and failed only `rebuilt`, because `views/` still held run 27's views, which the commit after it replaces; `--release` has not been run on run 28's build. Every own script passed except the clock report, whose insertion delay (2.734 ns against 2.7) stands in `signoff/pending`. It takes `STATUS.LOST` into the RTL, removes the resets from the AHB bridge's crossing fields, times the release of `hresetn` at the registers that take the pin, and states the interface's timing of `STATUS` and `POINTERS`, the outcome of an access met by `rst_smp_n` and the close-to-HEAD0 bound. Run 27's layout of the same RTL (`runs/r27_release.rst`) is built by the flow at `6054fec`, whose eco stage moved leaves from 0.15 ns after the mean and put a diode beside each SRAM clock tap driver; neither is in the flow now.
+Release 1.7 is the work at `dd54e07` and after, laid out by run 28 (`runs/r28_release.rst`), and it is not signed off and not tagged. `signoff run signoff/alehoof_acq.toml --release` at `f591374`, which takes run 28's views, on run 28's build gave **SIGNOFF PASS** (31 checks; `lock` not applicable in the clean checkout, the kit's extra DRC rules not run, as for any release over 10,000 cells, and density not checked, as the block has no metal fill). Every own script passed except the clock report, whose insertion delay (2.734 ns against 2.7) stands in `signoff/pending`. It takes `STATUS.LOST` into the RTL, removes the resets from the AHB bridge's crossing fields, times the release of `hresetn` at the registers that take the pin, and states the interface's timing of `STATUS` and `POINTERS`, the outcome of an access met by `rst_smp_n` and the close-to-HEAD0 bound. Run 27's layout of the same RTL (`runs/r27_release.rst`) is built by the flow at `6054fec`, whose eco stage moved leaves from 0.15 ns after the mean and put a diode beside each SRAM clock tap driver; neither is in the flow now.
 
 Release 1.6 is tag `v1.6` (commit `2ed3b39`), signed off by run 26 (`runs/r26_release.rst`): `make signoff` from an empty build in a clean checkout at `8784be3` rebuilt the base byte-equal to run 24's, made the ECO and gave SIGNOFF PASS (30 checks) for it, and every own script passed on the ECO database. `2ed3b39` adds the recorded figures and five faults in the new logic to the ECO's configuration and changes no file that the build reads, and `signoff run signoff/alehoof_acq_eco.toml --release` at that commit on the same build gave **SIGNOFF PASS** (32 checks, `faults` and `record` among them; `lock` not applicable in the clean checkout, the kit's extra DRC rules not run, as for any release over 10,000 cells, and density not checked, as the block has no metal fill). It adds `STATUS.LOST` in metal only on nine spare cells of release 1.5. Its layout differs from release 1.5's on Metal1 to Metal5 and Via1 to Via4 alone.
 
