@@ -138,7 +138,6 @@ proc clock_mux_above {inst} {
 sta::worst_slack_cmd max
 set all_times {}
 set mux_times {}
-set smp_times {}
 foreach pin [sta::all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock] || [string match *gcp* [[$inst getMaster] getName]]} continue
@@ -147,9 +146,6 @@ foreach pin [sta::all_registers -clock_pins] {
     if {$time eq "" || $mux eq ""} continue
     lappend all_times $time
     dict lappend mux_times [$mux getName] $time
-    if {[$mux getName] eq "u_clk_smp_mux.u_mux"} {
-        dict set smp_times [$inst getName] $time
-    }
 }
 if {![llength $all_times]} {
     error "fix: no register has a scan_clk arrival"
@@ -177,118 +173,6 @@ dict for {name times} $mux_times {
     puts [format "fix: %-24s %4d registers, %.3f ns before the mean of %.3f ns%s" $name [llength $times] $early $all_mean \
         [expr {[llength $added] ? ", [join $added { and }] added" : ""}]]
 }
-
-# ------------------------------------------------------------
-# Late clk_smp leaves
-# ------------------------------------------------------------
-
-# The antenna rounds come after the eco stage's leaf move, and their
-# diodes and reroute slow the longest legs of the register tree. In run
-# 28 they moved bank 7's read data register bank_word[7][49] from 0.24
-# to 0.28 ns after the mean, and the insertion delay to 2.734 ns. The
-# tree below the clk_smp mux is the same in both modes, so a leaf whose
-# registers stand more than leaf_window after the mean of the clk_smp
-# registers here takes its input from a clock net within leaf_reach, as
-# in the eco stage, whose loads arrive earlier by about its lateness.
-# The write data, gate and macro taps are no feed.
-set leaf_window 0.2
-set leaf_reach  400.0
-
-proc gate_above {net} {
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        if {![regexp {^sg13g2_(buf|dlygate4sd\d)_} [[$inst getMaster] getName]]} {
-            return [$inst getName]
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-}
-
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-proc bank_between {x1 y1 x2 y2 boxes} {
-    foreach box $boxes {
-        lassign $box left bottom right top
-        if {min($y1, $y2) <= $bottom && max($y1, $y2) >= $top
-            && (($x1 > $left && $x1 < $right) || ($x2 > $left && $x2 < $right))} {
-            return 1
-        }
-        if {min($x1, $x2) <= $left && max($x1, $x2) >= $right
-            && (($y1 > $bottom && $y1 < $top) || ($y2 > $bottom && $y2 < $top))} {
-            return 1
-        }
-    }
-    return 0
-}
-
-set smp_mean [expr {[tcl::mathop::+ {*}[dict values $smp_times]] / [dict size $smp_times]}]
-set late_leaves {}
-dict for {name time} $smp_times {
-    if {$time - $smp_mean > $leaf_window} {
-        dict lappend late_leaves [[[$block findInst $name] findITerm CLK] getNet] [expr {$time - $smp_mean}]
-    }
-}
-set feeds {}
-if {[dict size $late_leaves]} {
-    foreach net [$block getNets] {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-        if {[llength [$net getITerms]] > 8 || [regexp {^clk_smp_([wg]?tap_\d+_(driver|trunk)|gates|wtaps)} [[$driver getInst] getName]]} continue
-        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        if {![llength $loads] || [lsearch -exact [lmap iterm $loads {[[$iterm getInst] getMaster] isBlock}] 1] >= 0} continue
-        set load [lindex $loads 0]
-        set time [arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
-        if {$time eq ""} continue
-        lassign [$driver getAvgXY] ok x y
-        dict set feeds [$net getName] [list $time $x $y [gate_above $net]]
-    }
-}
-set leaves_moved 0
-dict for {leaf offsets} $late_leaves {
-    set late   [tcl::mathfunc::max {*}$offsets]
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set driver [$driver getInst]
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-    set input [[$driver findITerm A] getNet]
-    set now   [arrival [get_pins [$driver getName]/A]]
-    if {$now eq ""} continue
-    set gate [gate_above $input]
-    lassign [[$driver findITerm A] getAvgXY] ok x y
-    set best      ""
-    set best_cost [expr {$late - 0.03}]
-    dict for {name entry} $feeds {
-        lassign $entry time feed_x feed_y feed_gate
-        if {$name eq [$input getName] || $name eq [$leaf getName] || $feed_gate ne $gate} continue
-        if {[llength [[$block findNet $name] getITerms]] > 8} continue
-        set distance [expr {(abs($feed_x - $x) + abs($feed_y - $y)) / double($dbu)}]
-        if {$distance > $leaf_reach || [bank_between $feed_x $feed_y $x $y $macro_boxes]} continue
-        set cost [expr {abs($late + $time - $now) + $distance / 10000.0}]
-        if {$cost < $best_cost} {
-            set best      $name
-            set best_cost $cost
-        }
-    }
-    if {$best eq ""} {
-        puts [format "fix: leaf %s %+.3f ns late, no earlier clock net within reach" [$leaf getName] $late]
-        continue
-    }
-    [$driver findITerm A] disconnect
-    [$driver findITerm A] connect [$block findNet $best]
-    incr leaves_moved
-    puts [format "fix: leaf %s %+.3f ns late, driver moved to %s (%.3f ns earlier)" [$leaf getName] $late $best \
-        [expr {$now - [lindex [dict get $feeds $best] 0]}]]
-}
-puts "fix: $leaves_moved late clk_smp leaves moved"
 
 # ------------------------------------------------------------
 # Hold misses
@@ -448,7 +332,6 @@ set file [open $reports/fix.txt w]
 puts $file [format "%-34s %12.3f ns" "shift hold WNS, before"          $hold_before]
 puts $file [format "%-34s %12d"      "buffers at SRAM pins"            $pin_buffers]
 puts $file [format "%-34s %12d"      "delay cells at scan clock muxes" $mux_cells]
-puts $file [format "%-34s %12d"      "late clk_smp leaves moved"       $leaves_moved]
 puts $file [format "%-34s %12d"      "delay cells at hold misses"      $delay_cells]
 puts $file [format "%-34s %12d"      "nets rerouted"                   $rerouted]
 puts $file [format "%-34s %12d"      "antenna rounds at 36% margin"    $margin_rounds]

@@ -145,9 +145,19 @@ first build, below the tree stage's 0.2 ns window on the estimate and the
 eco stage's 0.25 ns window once routed. The antenna rounds at 64% of the
 limits, which come after the eco stage's leaf move, and the fix stage
 moved it to 2.724 and then 2.734 ns. The insertion delay stays in
-``signoff/pending``. A move of that leaf after the last antenna round,
-or a window tied to the 2.7 ns limit rather than to the mean, has not
-been tried.
+``signoff/pending``.
+
+A move of late leaves after the last antenna round was tried once
+(``dc883eb``, run again from run 28's eco database): the fix stage moved
+16 leaves whose registers stood more than 0.2 ns after the mean of the
+``clk_smp`` registers onto earlier clock nets within 400 um, five of them
+onto the late leaf tap. The tap's net then drove eight leaves and its
+registers came later, and the clock report on the stage's extraction
+read 2.804 ns at ``u_bank_array.bank_word[7][40]`` (spread 0.516 ns,
+broadcast 0.076 ns, setup +0.130 ns). The change was reverted
+(``c6db87a``) and the build was stopped before the finish stage. A move
+that keeps a tap's fanout, or a window tied to the 2.7 ns limit rather
+than to the mean, has not been tried.
 
 ========================================== ================ ================
 Figure                                     Run 27           Run 28

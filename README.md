@@ -12,7 +12,7 @@ The picture shows the routed layout of release 1.7 (run 28, `runs/r28_release.rs
 
 ## Targets
 
-Release 1.7 is not signed off. `signoff run` passes every check that it makes on run 28's layout (`--release` at `f591374` on run 28's build gave **SIGNOFF PASS**, 31 checks), but the `clk_smp` insertion delay, measured by the project's own clock report, is 2.734 ns against 2.7 and stands open in `signoff/pending`. Every other target below is met, the broadcast registers' offset and the layer-by-layer antenna check among them. The figures are run 28's (`runs/r28_release.rst`), from a clean checkout built from an empty build at `7979a1f`, with the eco stage and everything after it run again at `dd54e07` on the same routed database, and recorded at `dd54e07` (`signoff run --record` and `make own-checks`). The flow at `dc883eb` and after differs from run 28's in the fix stage alone, which also moves the leaves of `clk_smp` registers more than 0.2 ns after their mean onto an earlier clock net. No layout of that flow is recorded yet, so the figures below are not yet its figures.
+Release 1.7 is not signed off. `signoff run` passes every check that it makes on run 28's layout (`--release` at `f591374` on run 28's build gave **SIGNOFF PASS**, 31 checks), but the `clk_smp` insertion delay, measured by the project's own clock report, is 2.734 ns against 2.7 and stands open in `signoff/pending`. Every other target below is met, the broadcast registers' offset and the layer-by-layer antenna check among them. The figures are run 28's (`runs/r28_release.rst`), from a clean checkout built from an empty build at `7979a1f`, with the eco stage and everything after it run again at `dd54e07` on the same routed database, and recorded at `dd54e07` (`signoff run --record` and `make own-checks`). The flow at the head of the branch is run 28's: a late-leaf move in the fix stage (`dc883eb`) made the insertion delay worse (2.804 ns) and was reverted.
 
 | Target | Limit | Measured | Run (commit) | Source |
 |---|---|---|---|---|
