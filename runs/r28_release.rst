@@ -155,7 +155,7 @@ onto the late leaf tap. The tap's net then drove eight leaves and its
 registers came later, and the clock report on the stage's extraction
 read 2.804 ns at ``u_bank_array.bank_word[7][40]`` (spread 0.516 ns,
 broadcast 0.076 ns, setup +0.130 ns). The change was reverted
-(``c6db87a``) and the build was stopped before the finish stage. A move
+(``8be2228``) and the build was stopped before the finish stage. A move
 that keeps a tap's fanout, or a window tied to the 2.7 ns limit rather
 than to the mean, has not been tried.
 
