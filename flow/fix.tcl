@@ -6,7 +6,8 @@
 # and the reroute can leave a pin just past a limit (run 28: a shift-mode
 # hold miss of 0.7 ps and an SRAM address pin at 0.736 ns of slew). This
 # stage reads the eco stage's final extraction in shift mode, where
-# every path is timed, and changes only the pins that miss.
+# every path is timed, and changes only the pins that miss and the
+# branches of the clk_smp tree that arrive too late.
 source flow/setup.tcl
 
 read_db $out_dir/7_eco.odb
@@ -175,6 +176,219 @@ dict for {name times} $mux_times {
 }
 
 # ------------------------------------------------------------
+# Late branches of the register tree
+# ------------------------------------------------------------
+
+# The antenna rounds of the eco stage reroute clock wires after its leaf
+# move. In run 28 they took the 578 um leg from clkbuf_6_53_0 to
+# clkbuf_7_107 from 646 to 968 ohm, and that buffer's registers arrived
+# 0.28 ns after the mean (2.734 ns of insertion against the limit of
+# 2.7). A tree buffer whose registers all arrive more than branch_window
+# after the mean is fed instead from the net ahead of a late leaf tap's
+# driver within branch_reach, where the delay cells that bring the tap's
+# registers to the mean end. The bank channels have no free site, and a
+# new cell there pushes routed cells along the row (run 29's trials: a
+# cell 49 um away, whose rerouted scan net then failed the antenna check
+# through four rounds). The branch's driver is therefore one of the tree
+# builder's dummy loads below it, a placed clock buffer whose output is
+# free. It takes the master, no wider than its own, that brings the
+# branch's registers nearest the mean. The limit stands about 0.25 ns
+# after the mean (mean 2.452 ns in run 28), and branch_window keeps
+# 0.02 ns of that for this stage's reroute. Below the clock muxes the
+# tree is the same in both modes, so scan_clk's arrivals place a branch
+# against the mean as clk_smp's do.
+set branch_window 0.23
+set branch_reach  150.0
+set branch_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Registers clocked through a net, found through buffers and delay cells
+proc registers_below {net} {
+    set found   {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net     [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} $master]} {
+                # The tree builder's dummy loads drive nothing
+                set output [$inst getFirstOutput]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+                lappend found [$inst getName]
+            }
+        }
+    }
+    return $found
+}
+
+set smp_registers {}
+foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] || [string match *gcp* [[$inst getMaster] getName]]} continue
+    set mux [clock_mux_above $inst]
+    if {$mux ne "" && [$mux getName] eq "u_clk_smp_mux.u_mux"} {
+        lappend smp_registers [$inst getName]
+    }
+}
+if {![llength $smp_registers]} {
+    error "fix: no register below the clk_smp mux"
+}
+
+proc smp_arrivals {} {
+    sta::worst_slack_cmd max
+    set found {}
+    foreach name $::smp_registers {
+        set time [arrival [get_pins $name/CLK]]
+        if {$time eq ""} {
+            error "fix: no scan_clk arrival at $name"
+        }
+        dict set found $name $time
+    }
+    return $found
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The branch's registers against the mean of all, ns
+proc branch_error {below} {
+    set times [smp_arrivals]
+    return [expr {[mean [lmap name $below {dict get $times $name}]] - [mean [dict values $times]]}]
+}
+
+# The buffers of the tree below the clk_smp mux, gates not passed
+set smp_mux [$block findInst u_clk_smp_mux.u_mux]
+if {$smp_mux eq "NULL"} {
+    error "fix: no clk_smp mux"
+}
+set tree_buffers {}
+set pending [list [[$smp_mux findITerm X] getNet]]
+while {[llength $pending]} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
+            lappend tree_buffers $inst
+            lappend pending [[$inst findITerm X] getNet]
+        }
+    }
+}
+
+set times [smp_arrivals]
+set smp_mean [mean [dict values $times]]
+set late_buffers {}
+foreach inst $tree_buffers {
+    set name [$inst getName]
+    if {[string match clk_smp_* $name]} continue
+    set below [registers_below [[$inst findITerm X] getNet]]
+    set below [lmap register $below {expr {[dict exists $times $register] ? $register : [continue]}}]
+    if {![llength $below]} continue
+    set early [tcl::mathfunc::min {*}[lmap register $below {dict get $times $register}]]
+    if {$early - $smp_mean > $branch_window} {
+        dict set late_buffers $name $below
+    }
+}
+# Only the highest late buffer on each branch moves
+set branches {}
+dict for {name below} $late_buffers {
+    set driver [[[[$block findInst $name] findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [dict exists $late_buffers [[$driver getInst] getName]]} continue
+    dict set branches $name $below
+}
+
+# Dummy loads below a net: buffers whose output drives nothing
+proc dummy_loads {net} {
+    set found   {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net     [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output eq "NULL"} {
+                lappend found $inst
+            } else {
+                lappend pending $output
+            }
+        }
+    }
+    return $found
+}
+
+set feeds [lmap inst [$block getInsts] {expr {[regexp {^clk_smp_ltap_\d+_driver$} [$inst getName]] ? $inst : [continue]}}]
+set branch_moves {}
+set branch_index 0
+dict for {name below} $branches {
+    set inst  [$block findInst $name]
+    set input [$inst findITerm A]
+    lassign [$input getAvgXY] ok x y
+    set before [branch_error $below]
+    set feed   ""
+    set reach  $branch_reach
+    foreach driver $feeds {
+        lassign [[$driver findITerm A] getAvgXY] ok fx fy
+        set distance [expr {(abs($fx - $x) + abs($fy - $y)) / double($dbu)}]
+        if {$distance <= $reach} {
+            set feed  $driver
+            set reach $distance
+        }
+    }
+    set dummy ""
+    set reach 1e9
+    foreach load [dummy_loads [[$inst findITerm X] getNet]] {
+        lassign [[$load findITerm A] getAvgXY] ok dx dy
+        set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+        if {$distance < $reach} {
+            set dummy $load
+            set reach $distance
+        }
+    }
+    if {$feed eq "" || $dummy eq ""} {
+        lappend branch_moves [format "%-44s %3d registers %+.3f ns, %s" $name [llength $below] $before \
+                                  [expr {$feed eq "" ? "no late leaf tap within [format %.0f $branch_reach] um" : "no dummy load below"}]]
+        puts "fix: branch [lindex $branch_moves end]"
+        continue
+    }
+    # The dummy leaves its leaf net, takes the feed and drives the branch
+    set dummy_name [$dummy getName]
+    set dummy_pin  [get_pins $dummy_name/A]
+    disconnect_pin [get_nets [[[$dummy findITerm A] getNet] getName]] $dummy_pin
+    connect_pin    [get_nets [[[$feed findITerm A] getNet] getName]] $dummy_pin
+    set branch_net [make_net clk_smp_branch_net_$branch_index]
+    connect_pin    $branch_net $dummy_name/X
+    disconnect_pin [get_nets [[$input getNet] getName]] [get_pins $name/A]
+    connect_pin    $branch_net [get_pins $name/A]
+    [sta::sta_to_db_net $branch_net] setSigType CLOCK
+    set width [[$dummy getMaster] getWidth]
+    set errors {}
+    foreach master $branch_masters {
+        if {[[[ord::get_db] findMaster $master] getWidth] > $width} continue
+        replace_cell [get_cells $dummy_name] $master
+        dict set errors $master [branch_error $below]
+    }
+    set best [lindex [lsort -real -index 1 [lmap {master error} $errors {list $master [expr {abs($error)}]}]] 0 0]
+    replace_cell [get_cells $dummy_name] $best
+    lappend branch_moves [format "%-44s %3d registers %+.3f ns, dummy load %s %.0f um away as %s from %s, now %+.3f ns (%s)" \
+                              $name [llength $below] $before $dummy_name $reach $best [$feed getName] \
+                              [dict get $errors $best] \
+                              [join [lmap {master error} $errors {format "%s %+.3f" $master $error}] ", "]]
+    puts "fix: branch [lindex $branch_moves end]"
+    incr branch_index
+}
+puts [format "fix: %d late branches after the mean of %.3f ns, %d moved" [dict size $branches] $smp_mean $branch_index]
+
+# ------------------------------------------------------------
 # Hold misses
 # ------------------------------------------------------------
 
@@ -332,6 +546,10 @@ set file [open $reports/fix.txt w]
 puts $file [format "%-34s %12.3f ns" "shift hold WNS, before"          $hold_before]
 puts $file [format "%-34s %12d"      "buffers at SRAM pins"            $pin_buffers]
 puts $file [format "%-34s %12d"      "delay cells at scan clock muxes" $mux_cells]
+puts $file [format "%-34s %12d"      "late branches moved"             $branch_index]
+foreach line $branch_moves {
+    puts $file "branch $line"
+}
 puts $file [format "%-34s %12d"      "delay cells at hold misses"      $delay_cells]
 puts $file [format "%-34s %12d"      "nets rerouted"                   $rerouted]
 puts $file [format "%-34s %12d"      "antenna rounds at 36% margin"    $margin_rounds]
