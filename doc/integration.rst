@@ -19,13 +19,14 @@ are reached over AHB-Lite at the north edge, and scan uses the south
 edge. The behaviour at the ports and registers is defined in the
 interface description.
 
-The figures in this document come from run 28
-(``runs/r28_release.rst``, flow at ``dd54e07``), which builds release 1.7
-with 32 clusters of spare cells. The views committed under ``views/``
-are run 28's. Sign-off of run 28 gives setup +0.138 ns and hold
-+0.068 ns over both modes and corners, and 66.30 mW at the typical
-corner. Release 1.7 is not signed off: the ``clk_smp`` insertion delay
-misses its target by 34 ps (section 11).
+The figures in this document come from run 29
+(``runs/r29_release.rst``, fix stage and after at ``b4901f1`` on run
+28's eco database), which builds release 1.7 with 32 clusters of spare
+cells. The views committed under ``views/`` are run 29's. Sign-off of
+run 29 gives setup +0.130 ns and hold +0.046 ns over both modes and
+corners, and 66.28 mW at the typical corner. Every target of the
+statement of work is met on this layout, the ``clk_smp`` insertion delay
+with 9 ps to spare (section 11).
 
 2 Hand-off views
 ================
@@ -66,33 +67,33 @@ can be read with the netlist, the SPEF and the kit's Liberty alone.
 OpenSTA, one session per corner and mode, and fails on a negative slack,
 a slack that is not computed or a file that can't be read. With the
 period of ``clk_smp`` cut to 4 ns in a copy of the ``func`` SDC it must
-fail with a negative setup slack (``make views-read-bad``, -4.372 ns in
-run 28). On the views of run 28 the read gave the slacks below.
+fail with a negative setup slack (``make views-read-bad``, -4.380 ns in
+run 29). On the views of run 29 the read gave the slacks below.
 Sign-off of the same database gave +3.065 ns for ``func`` setup at the
-fast corner, +27.330 ns for ``shift`` setup and +0.068 ns for ``shift``
+fast corner, +27.331 ns for ``shift`` setup and +0.046 ns for ``shift``
 hold at the fast corner, and the same figures elsewhere.
 
 ======= ====== ============ ==========
 Mode    Corner Setup ns     Hold ns
 ======= ====== ============ ==========
-func    slow   +0.138       +0.243
-func    fast   +2.373       +0.068
-shift   slow   +25.316      +0.243
-shift   fast   +27.332      +0.068
+func    slow   +0.130       +0.239
+func    fast   +2.373       +0.046
+shift   slow   +25.319      +0.239
+shift   fast   +27.310      +0.046
 ======= ====== ============ ==========
 
 A read of the views differs from these figures only where a port budget
 sets them. The port budgets are given against the mean clock arrival
 through a register at that mean, named as the reference pin of
 ``set_input_delay`` and ``set_output_delay``. The written SDC names the
-registers found at the slow corner: ``u_read_sequencer.next_stamp[1]``
+registers found at the slow corner: ``u_read_sequencer.next_stamp[11]``
 for ``clk_smp``, ``u_ahb_slave.settle[0]`` for ``hclk`` and
 ``u_output_fifo.last_toggle`` for ``clk_rd`` in ``func``, and
-``u_bank_array.bank_word[5][41]`` in ``shift`` (run 28). At the fast
+``u_interp_hi.pair_even[31]`` in ``shift`` (run 29). At the fast
 corner sign-off finds its own register at that corner's mean, so an
 integrator who reads the SDC at the fast corner sees the port budgets a
 few ps tighter or looser than sign-off did. That difference was not
-measured for run 28. The table above gives the read of the views itself.
+measured for run 29. The table above gives the read of the views itself.
 
 The LEF and the four Liberty files are also committed under ``views/``,
 each headed by a line that names its generator. Sign-off (check
@@ -111,7 +112,7 @@ Metal-Only Changes.
 ======
 
 Signal pins lie on the edges below. Positions are in die coordinates, as
-placed in run 28 (the same as in runs 11, 16, 17, 19 to 24 and 27). The pin placer
+placed in run 29 (the same as in runs 11, 16, 17, 19 to 24, 27 and 28). The pin placer
 keeps each group within its region of the floorplan, so a later run can
 move a pin within that region.
 
@@ -152,7 +153,7 @@ straps are left unconnected.
 
 The statement of work allows 3% of static drop on each rail, and the
 drops of the chip grid and the block grid add. The block's own share,
-measured by sign-off in run 28 at the workload run's power (66.30 mW at
+measured by sign-off in run 29 at the workload run's power (66.28 mW at
 the typical corner), is given below together with what remains for the
 chip up to the block's pins.
 
@@ -310,7 +311,7 @@ segment that ends without a LAST word, which happens only after a reset.
 internal resets released. ``scan_en`` at 1 then shifts the eight chains,
 and at 0 the block captures on ``scan_clk``. No chain crosses a clock
 domain of mode ``func``, so in ``shift`` every chain runs on the one
-``scan_clk`` tree. The chains of run 28 are listed below. The 64 spare
+``scan_clk`` tree. The chains of run 29 are listed below. The 64 spare
 flip-flops are stitched into chains 0 to 5 by their place.
 
 ========= ============ =================================== ========
@@ -326,7 +327,7 @@ Chain     Clock (func) Ports                               Length
 7         ``clk_rd``   ``scan_in[7]``, ``scan_out[7]``     66
 ========= ============ =================================== ========
 
-The chains hold all 5,150 registers of run 28, the spare flip-flops
+The chains hold all 5,150 registers of run 29, the spare flip-flops
 included, and a shift simulation through every chain passed on its final
 netlist (``make scan-shift``).
 The chain lengths follow the register count and are given again by the
@@ -371,11 +372,11 @@ abstract LEF                     No antenna figures. Nets that cross the block's
                                  check passes. The chip should place an ``sg13g2_antennanp``
                                  diode beside each gate that a block output drives and beside
                                  each block input.
-clock figures                    From run 28's database at the slow corner, on the scaled
-                                 nominal extraction. Every SRAM clock pin is within 25 ps of
+clock figures                    From run 29's database at the slow corner, on the scaled
+                                 nominal extraction. Every SRAM clock pin is within 23 ps of
                                  its scheduled offset, and the broadcast registers stand within
-                                 0.073 ns of the mean register arrival. The latest register
-                                 arrives at 2.734 ns against the 2.7 ns target, which is open.
+                                 0.070 ns of the mean register arrival. The latest register
+                                 arrives at 2.691 ns, 9 ps inside the 2.7 ns target.
                                  The fast-corner figures are measured but not judged against
                                  the targets.
 ================================ ===============================================================

@@ -553,9 +553,14 @@ The ``fix`` stage then reads the eco stage's final extraction in
 past a limit. It puts delay cells ahead of the ``A1`` pin of a clock mux
 whose registers arrive more than 0.6 ns before the mean register arrival
 in ``shift`` mode, where sign-off holds the port registers within 1.2 ns
-of it. It gives a buffer to an SRAM input over the kit's slew limit and a
-delay cell to a register pin within 0.02 ns of a hold miss, and routes
-the changed nets again with the same antenna rounds.
+of it. A buffer of the ``clk_smp`` register tree whose registers all
+arrive more than 0.23 ns after the mean, and that lies within 150 um of
+a late leaf tap, is fed from the net ahead of that tap's driver, through
+one of the tree builder's dummy loads below it, since the bank channels
+have no free site for a new cell. It gives a buffer to an SRAM input over
+the kit's slew limit and a delay cell to a register pin within 0.02 ns of
+a hold miss, and routes the changed nets again with the same antenna
+rounds.
 
 The stages time ``scan_en`` as a free input, so that repair gives it a
 buffer tree and hold repair covers the scan paths of shift mode too. Its

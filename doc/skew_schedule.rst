@@ -99,14 +99,15 @@ is 2.348 ns (slow) and 1.039 ns (fast) and the bank clock pins arrive at
 1.279 to 1.421 ns (slow) and 0.563 to 0.625 ns (fast). The schedule
 holds the following offsets.
 
-Release 1.7 was laid out again in run 28 (``runs/r28_release.rst``,
-flow at ``dd54e07``). On its final database the mean register arrival is
-2.452 ns (slow) and 1.093 ns (fast). The bank and descriptor clock pins
-stand -1.025 to -1.002 ns from the mean (slow), the broadcast registers
--0.073 to +0.036 ns, and the registers spread 0.446 ns. The latest
-register, ``u_bank_array.bank_word[7][49]``, arrives at 2.734 ns, so the
-insertion delay misses its target by 34 ps and stays open for release
-1.7 (section 3). The tables below give run 24's figures.
+Release 1.7 was laid out again in run 28 (``runs/r28_release.rst``),
+and its fix stage and everything after it in run 29
+(``runs/r29_release.rst``, flow at ``b4901f1``). On run 29's final
+database the mean register arrival is 2.449 ns (slow). The bank and
+descriptor clock pins stand -1.023 to -0.999 ns from the mean (slow),
+the broadcast registers -0.070 to +0.037 ns, and the registers spread
+0.403 ns. The latest register, ``u_bank_array.bank_word[3][42]``,
+arrives at 2.691 ns, 9 ps inside the target (section 3). The tables
+below give run 24's figures.
 
 ======================== ===== ========================================= =============== =================== ===================
 Sinks                    Count Paths served                              Target          Measured, slow      Measured, fast
@@ -148,30 +149,37 @@ NCO phase accumulator             32    -0.060 to +0.040 ns  -0.043 to +0.047 ns
 ============================
 
 The limits on the tree as a whole are given below (final databases of
-runs 24 and 28, slow corner).
+runs 24 and 29, slow corner).
 
 =============================================== ============ ============ ============
-Figure                                          Limit        Run 24       Run 28
+Figure                                          Limit        Run 24       Run 29
 =============================================== ============ ============ ============
-insertion delay, every ``clk_smp`` sink         2.7 ns       2.632 ns     2.734 ns
-registers without an offset, latest - earliest  0.6 ns       0.467 ns     0.446 ns
-mean register arrival                           none         2.348 ns     2.452 ns
+insertion delay, every ``clk_smp`` sink         2.7 ns       2.632 ns     2.691 ns
+registers without an offset, latest - earliest  0.6 ns       0.467 ns     0.403 ns
+mean register arrival                           none         2.348 ns     2.449 ns
 =============================================== ============ ============ ============
 
-In run 28 the latest register, ``u_bank_array.bank_word[7][49]``, hangs
-on a leaf in the channel of banks 6 and 7 whose leg runs 580 um north
-from ``clkbuf_6_53_0`` at 1738, 871 um. In the build without the antenna
-rounds at 64% of the limits it stood at 2.673 ns, 0.24 ns after the
-mean. Those rounds come after the eco stage's clock trims and leaf move,
-and they and their reroute moved it to 2.724 ns, and the fix stage to
-2.734 ns, 0.28 ns after the mean. No stage moves a leaf after them.
+The eco stage's antenna rounds reroute clock wires after its clock trims
+and leaf move. In run 28 they took the 578 um leg from ``clkbuf_6_53_0``
+to ``clkbuf_7_107``, in the channel of banks 6 and 7, from 646 to
+968 ohm, and the registers below that buffer came to 2.734 ns, 0.28 ns
+after the mean. The fix stage therefore feeds a tree buffer whose
+registers all arrive more than 0.23 ns after the mean from the net ahead
+of a late leaf tap's driver within 150 um, through one of the tree
+builder's dummy loads below it, which takes the master no wider than its
+own that brings the branch nearest the mean. In run 29 it moved
+``clkbuf_7_107`` onto the feed of ``clk_smp_ltap_0`` through
+``clkload235`` (``sg13g2_buf_8``). The latest registers are now those
+below ``clkbuf_7_47`` in the channel of banks 2 and 3, 0.24 ns after the
+mean, which have no late leaf tap within reach. They leave 9 ps of the
+insertion budget, and a change that reroutes their leg can take it.
 
-The plan put the mean register arrival at 2.2 ns. The routed mean lies
-148 ps above it and leaves 68 ps of the insertion budget. In run 17,
+The plan put the mean register arrival at 2.2 ns. In run 24 the routed
+mean lay 148 ps above it and left 68 ps of the insertion budget. In run 17,
 while the write data registers still hung on the register tree's
-longest branches, 25 ps were left. The latest register is
-``u_bank_array.bank_word[3][7]``, a bank read data register. At the
-fast corner the mean is 1.039 ns and the spread 0.222 ns.
+longest branches, 25 ps were left. Run 24's latest register was
+``u_bank_array.bank_word[3][7]``, a bank read data register, and at the
+fast corner its mean was 1.039 ns and its spread 0.222 ns.
 
 Two more steps keep the spread inside its limit. After the tree, a write
 broadcast register more than 0.06 ns from the mean, or any register more

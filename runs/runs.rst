@@ -45,4 +45,5 @@ ID  Date       Stage       WNS ns  TNS ns  Hold ns  Overflow DRC   Area um2    R
 26  2026-12-25 ECO         +0.109  0.000   +0.066   0        0     751120      r26_release.rst
 27  2026-12-26 sign-off    +0.136  0.000   +0.087   0        0     746870      r27_release.rst
 28  2026-12-26 sign-off    +0.138  0.000   +0.068   0        0     760195      r28_release.rst
+29  2026-12-26 sign-off    +0.130  0.000   +0.046   0        0     760195      r29_release.rst
 === ========== =========== ======= ======= ======== ======== ===== =========== ==================

@@ -7,14 +7,14 @@ alehoof_acq,core_area_um2,3.45913e+06
 alehoof_acq,die_area_um2,3.54259e+06
 alehoof_acq,excepted_endpoints,274
 alehoof_acq,exceptions,16
-alehoof_acq,hold_slack_ns,0.067632
+alehoof_acq,hold_slack_ns,0.045812
 alehoof_acq,max_delays_ns,8
 alehoof_acq,period_ns,8.51
-alehoof_acq,power_mw,66.2968
-alehoof_acq,setup_slack_ns,0.137901
+alehoof_acq,power_mw,66.2752
+alehoof_acq,setup_slack_ns,0.130237
 alehoof_acq,synth_cells,45010
 alehoof_acq,timed_endpoints,23614
-alehoof_acq,wire_length_um,2.87079e+06
+alehoof_acq,wire_length_um,2.87076e+06
 alehoof_acq_eco,bench_cycles,12785
 alehoof_acq_eco,bench_out_rate_busy,1.931
 alehoof_acq_eco,bench_out_rate_idle,2
