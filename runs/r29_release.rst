@@ -86,7 +86,12 @@ Results
 
     SIGNOFF PASS alehoof_acq: 30 passed; not applicable: lock, frozen, levels, record
 
-The commit after it takes those views and figures. ``make own-checks``
+``7753fb4`` takes those views and figures, and ``signoff run --release``
+at that commit on the same build gave::
+
+    SIGNOFF PASS alehoof_acq: 31 passed; not applicable: lock, frozen, levels
+
+``make own-checks``
 on the same build passed every own script, and each bad case failed as
 it must. The clock report::
 
@@ -131,3 +136,7 @@ The views read alone in OpenSTA (``make views-read``) gave ``func`` setup
 +0.130 ns (slow) and hold +0.046 ns (fast), and ``shift`` hold +0.046 ns
 (fast). Its bad case read -4.380 ns. The layer-by-layer antenna check
 found 0 markers with 884 diodes, and 860 markers without them.
+
+CI (``.ci/run``) passed from a fresh clone of ``7753fb4`` with an empty
+``HOME`` in 17 min 27 s, beside the ``--release`` run on the same
+machine.

@@ -12,7 +12,7 @@ The picture shows the routed layout of release 1.7 (run 29, `runs/r29_release.rs
 
 ## Targets
 
-Release 1.7 is laid out by run 29 (`runs/r29_release.rst`), and every target below is met. Run 29 took run 28's eco database, built from an empty build in a clean checkout at `7979a1f` with the eco stage at `dd54e07` (`runs/r28_release.rst`), and ran the fix stage and every stage after it at `b4901f1`. `signoff run --record` at `b4901f1`, with run 29's views in `views/`, gave **SIGNOFF PASS** (30 checks), and `make own-checks` passed every own script, each bad case failing as it must. `signoff run --release` on this build has not yet been run at the commit that holds these views, so release 1.7 is not yet signed off or tagged. The insertion delay has 9 ps to spare: its latest registers, below `clkbuf_7_47` in the channel of banks 2 and 3, have no late leaf tap within the fix stage's reach.
+Release 1.7 is laid out by run 29 (`runs/r29_release.rst`), and every target below is met. Run 29 took run 28's eco database, built from an empty build in a clean checkout at `7979a1f` with the eco stage at `dd54e07` (`runs/r28_release.rst`), and ran the fix stage and every stage after it at `b4901f1`. `signoff run --record` at `b4901f1`, with run 29's views in `views/`, gave **SIGNOFF PASS** (30 checks), and `make own-checks` passed every own script, each bad case failing as it must. `signoff run --release` at `7753fb4`, which holds these views, on the same build gave **SIGNOFF PASS** (31 checks), and release 1.7 is tag `v1.7`. The insertion delay has 9 ps to spare: its latest registers, below `clkbuf_7_47` in the channel of banks 2 and 3, have no late leaf tap within the fix stage's reach.
 
 | Target | Limit | Measured | Run (commit) | Source |
 |---|---|---|---|---|
@@ -36,7 +36,7 @@ Release 1.7 is laid out by run 29 (`runs/r29_release.rst`), and every target bel
 | hand-off netlist, SPEF and plain SDC read alone in OpenSTA | not negative | met: `func` setup +0.130 ns (slow), hold +0.046 ns (fast), `shift` hold +0.046 ns (fast) | 29 (`b4901f1`) | `make views-read` |
 | RTL against the final netlist | every register paired | passed, 258 of 17,870 compare points on 20,000 random cycles (see Status) | 29 (`b4901f1`) | `signoff run` (rtl) |
 | antenna ratios layer by layer in the GDS | the kit's rules, a diode counted only where it is already joined | 0 markers (884 diodes) | 29 (`b4901f1`) | `make antenna-strict` |
-| sign-off in both modes at both corners | SIGNOFF PASS | SIGNOFF PASS with `--record` at `b4901f1` (30 checks passed, `drc`, `lvs` and `faults` among them; `lock` not applicable in the clean checkout, `record` not compared while it writes); `--release` not yet run at the commit that holds run 29's views | 29 (`b4901f1`) | `signoff run` |
+| sign-off in both modes at both corners | SIGNOFF PASS | SIGNOFF PASS with `--release` at `7753fb4` (31 checks passed, `drc`, `lvs`, `faults` and `record` among them; `lock` not applicable in the clean checkout) | 29 (`b4901f1`) | `signoff run` |
 
 ## Build and test
 
@@ -77,7 +77,7 @@ Synthesis gives 31,521 logic cells (5,086 registers) against the planned 31,000.
 
 ## Releases
 
-Release 1.7 is the work at `dd54e07` and after, laid out by run 28 (`runs/r28_release.rst`) up to the eco stage and by run 29 (`runs/r29_release.rst`) from the fix stage on. It is not yet signed off or tagged: `signoff run --record` at `b4901f1` on run 29's build gave **SIGNOFF PASS** (30 checks; `lock` not applicable in the clean checkout, the kit's extra DRC rules not run, as for any release over 10,000 cells, and density not checked, as the block has no metal fill), and every own script passed, but `--release` has not yet been run at the commit that holds run 29's views. It takes `STATUS.LOST` into the RTL, removes the resets from the AHB bridge's crossing fields, times the release of `hresetn` at the registers that take the pin, and states the interface's timing of `STATUS` and `POINTERS`, the outcome of an access met by `rst_smp_n` and the close-to-HEAD0 bound. Run 28's own layout (`--release` at `f591374` gave SIGNOFF PASS, 31 checks) missed the insertion delay at 2.734 ns. Run 27's layout of the same RTL (`runs/r27_release.rst`) is built by the flow at `6054fec`, whose eco stage moved leaves from 0.15 ns after the mean and put a diode beside each SRAM clock tap driver; neither is in the flow now.
+Release 1.7 is the work at `dd54e07` and after, laid out by run 28 (`runs/r28_release.rst`) up to the eco stage and by run 29 (`runs/r29_release.rst`) from the fix stage on. It is tag `v1.7`, signed off by run 29: `signoff run --record` at `b4901f1` on run 29's build gave SIGNOFF PASS (30 checks), every own script passed, and `signoff run signoff/alehoof_acq.toml --release` at `7753fb4`, which takes run 29's views, on the same build gave **SIGNOFF PASS** (31 checks; `lock` not applicable in the clean checkout, the kit's extra DRC rules not run, as for any release over 10,000 cells, and density not checked, as the block has no metal fill). It takes `STATUS.LOST` into the RTL, removes the resets from the AHB bridge's crossing fields, times the release of `hresetn` at the registers that take the pin, and states the interface's timing of `STATUS` and `POINTERS`, the outcome of an access met by `rst_smp_n` and the close-to-HEAD0 bound. Run 28's own layout (`--release` at `f591374` gave SIGNOFF PASS, 31 checks) missed the insertion delay at 2.734 ns. Run 27's layout of the same RTL (`runs/r27_release.rst`) is built by the flow at `6054fec`, whose eco stage moved leaves from 0.15 ns after the mean and put a diode beside each SRAM clock tap driver; neither is in the flow now.
 
 Release 1.6 is tag `v1.6` (commit `2ed3b39`), signed off by run 26 (`runs/r26_release.rst`): `make signoff` from an empty build in a clean checkout at `8784be3` rebuilt the base byte-equal to run 24's, made the ECO and gave SIGNOFF PASS (30 checks) for it, and every own script passed on the ECO database. `2ed3b39` adds the recorded figures and five faults in the new logic to the ECO's configuration and changes no file that the build reads, and `signoff run signoff/alehoof_acq_eco.toml --release` at that commit on the same build gave **SIGNOFF PASS** (32 checks, `faults` and `record` among them; `lock` not applicable in the clean checkout, the kit's extra DRC rules not run, as for any release over 10,000 cells, and density not checked, as the block has no metal fill). It adds `STATUS.LOST` in metal only on nine spare cells of release 1.5. Its layout differs from release 1.5's on Metal1 to Metal5 and Via1 to Via4 alone.
 
